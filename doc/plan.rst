@@ -1,0 +1,432 @@
+Yildun-OCC specification
+========================
+
+Yildun-OCC labels every 8x8 block of one vertical stripe of a video frame as
+none, covering, uncovering or ambiguous, for the motion-compensated
+interpolator of a frame-rate converter. It reads a three-level pyramid of
+motion-vector records and two luma frames over an AXI4 read master, classifies
+each level from a 3x3 neighbourhood of vector records, refines the blocks
+along label boundaries by comparing luma along four candidate vectors, and
+streams the finest-level labels to the interpolator. A chip carries two
+instances, one per half of an 8K frame. 4K content uses one.
+
+The block is a flat hard macro in ASAP7 with nine SRAM macros. Its top-level
+module and sign-off level are both named ``yildun_occ``.
+
+Terms used here:
+
+* *Frame A* is the earlier source frame and *frame B* the later one. The
+  interpolated frame lies at phase p/64 after frame A, with p from 0 to 63.
+* *Level 0* is the finest level (8x8-pixel blocks), level 1 has 16x16-pixel
+  blocks and level 2 has 32x32-pixel blocks.
+* A vector of level L is in half-pel units of that level's pixel grid, so one
+  unit of a level-1 vector is one full-resolution pixel.
+* rhaz(v, n) is v / 2\ :sup:`n` rounded half away from zero:
+  sign(v) x floor((\|v\| + 2\ :sup:`n-1`) / 2\ :sup:`n`).
+
+Frame geometry
+--------------
+
+The stripe is W0 blocks wide and H0 blocks high at level 0, set in
+``FRAME_SIZE``. Width and height are whole multiples of 8 pixels, with
+4 <= W0 <= 512 and 4 <= H0 <= 540. The coarser levels are rounded up:
+
+========  ====================  =====================
+Level     Width in blocks       Height in blocks
+========  ====================  =====================
+0         W0                    H0
+1         W1 = ceil(W0 / 2)     H1 = ceil(H0 / 2)
+2         W2 = ceil(W1 / 2)     H2 = ceil(H1 / 2)
+========  ====================  =====================
+
+A 3,840 x 2,160 frame therefore has 270, 135 and 68 block rows. The parent of
+block (x, y) of level L is block (x >> 1, y >> 1) of level L+1, which always
+exists.
+
+The stripe starts ``STRIPE_X0`` pixels from the left edge of the whole frame,
+whose size is ``FRAME_WIDTH`` x ``FRAME_HEIGHT`` pixels. Vectors are read only
+inside the stripe. Luma is read from the whole frame, so blocks at the seam
+between the two stripes of an 8K frame compare the real pixels on the other
+side of the seam.
+
+Vector records
+--------------
+
+Each 8x8 block of each level has a 64-bit record:
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+10:0       forward vector x, two's complement, half-pel
+21:11      forward vector y
+32:22      backward vector x
+43:33      backward vector y
+53:44      forward match error, unsigned, saturated
+63:54      backward match error
+=========  =====================================================
+
+The forward vector f carries a point of frame A to frame B. The backward
+vector b carries a point of frame B to frame A. Row y of level L starts at
+byte address ``VEC_BASE_L`` + y x ``VEC_PITCH_L``. Record x of the row is at
+byte offset 8x, so one 256-bit beat holds four records with record x in bits
+64(x mod 4)+63 to 64(x mod 4). Bases and pitches are multiples of 512 bytes,
+so no burst of up to 16 beats crosses a 4 KB boundary.
+
+Luma
+----
+
+Each source frame is stored as 16-bit samples, 10 bits used (bits 9 to 0), in
+tiles of 16 x 8 pixels. Tile (tx, ty) starts at byte ``LUMA_BASE_A`` (or
+``_B``) + ty x ``LUMA_PITCH`` + 256 tx, and holds its 8 rows in turn, one
+32-byte row a beat, with pixel k of the row in bits 16k+15 to 16k. Bases and
+the pitch are multiples of 256 bytes. The block keeps bits 9 to 2 of each
+sample, so every luma value below is 8 bits.
+
+Classification
+--------------
+
+Every block of every level is classified from the 3x3 neighbourhood of
+records around it, at the phase p.
+
+Neighbourhood
+  Neighbour (i, j), with i and j in {-1, 0, 1}, is the record at column
+  x+i and row y+j of the same level, each coordinate clamped to the level's
+  width and height. At an edge the edge record therefore stands in for the
+  missing one, but keeps the nominal offset (i, j).
+
+Projection
+  For each neighbour n, with forward vector f\ :sub:`n` and backward vector
+  b\ :sub:`n`, each component is projected:
+
+  * forward: pf = rhaz(f x p, 6)
+  * backward: pb = rhaz(b x (64 - p), 6)
+
+Hit tests
+  The neighbour's forward projection hits the centre block when both
+  -8 <= 16i + pf\ :sub:`x` < 8 and -8 <= 16j + pf\ :sub:`y` < 8. The same test
+  on pb gives a backward hit. HF is true when any of the nine neighbours,
+  the centre included, hits forward, and HB when any hits backward.
+
+Label
+  With fe and be the centre record's match errors and E the register
+  ``ERROR_LIMIT``:
+
+  =====  =====  ====================================================
+  HF     HB     Label
+  =====  =====  ====================================================
+  1      1      none if max(fe, be) <= E, else uncovering if fe > be,
+                covering if be > fe, ambiguous if fe = be
+  1      0      covering
+  0      1      uncovering
+  0      0      ambiguous
+  =====  =====  ====================================================
+
+Level 2 labels are final as classified.
+
+Band marking
+------------
+
+At levels 1 and 0 the classified labels of the coarser level are first
+carried down. The upsampled label U(x, y) of level L is the final label of its
+parent at level L+1. Block (x, y) of level L is a *band block* when some
+neighbour (x+i, y+j), with i and j in {-1, 0, 1} and inside the level, has
+U(x+i, y+j) different from U(x, y). This marks one block on each side of every
+change in the upsampled labels. Neighbours outside the level are ignored.
+
+A block that is not a band block keeps its classified label. A band block gets
+the refined label below.
+
+Candidates
+----------
+
+A band block carries four candidate vectors, taken from its own 3x3
+neighbourhood:
+
+===  ===========================================================
+k    Candidate
+===  ===========================================================
+0    forward vector of the block
+1    backward vector of the block, negated
+2    forward vector of the farthest neighbour
+3    backward vector of the farthest neighbour, negated
+===  ===========================================================
+
+Negation saturates, so -1024 becomes 1023. The farthest neighbour is the one
+of the eight neighbours (the centre excluded, edges clamped as above) with the
+largest \|f\ :sub:`n,x` - f\ :sub:`x`\| + \|f\ :sub:`n,y` - f\ :sub:`y`\|.
+On a tie the first in the order (-1,-1), (0,-1), (1,-1), (-1,0), (1,0),
+(-1,1), (0,1), (1,1) wins, as (i, j).
+
+Refinement
+----------
+
+Each candidate c of a band block of level L is compared on full-resolution
+luma.
+
+Origin
+  The block origin O in full-resolution pixels, counted from the left edge of
+  the frame, is (X0 + 8x, 8y) at level 0 and (X0 + 16x + 4, 16y + 4) at level
+  1, where X0 is ``STRIPE_X0``. A level-1 block is sampled by the 8x8 pixels at
+  its centre.
+
+Displacement
+  The candidate is scaled to full-resolution half-pels, c' = c x 2\ :sup:`L`,
+  and split at the phase into whole pixels:
+
+  * dA = rhaz(c' x p, 7)
+  * dB = rhaz(c' x (64 - p), 7)
+
+  The block is compared at A = O - dA in frame A and at B = O + dB in frame B.
+  Each origin is then clamped to the frame, to 0 <= x <= ``FRAME_WIDTH`` - 8
+  and 0 <= y <= ``FRAME_HEIGHT`` - 8, which moves a block that leaves the
+  frame the least distance that puts it back inside.
+
+Match error
+  SAD\ :sub:`k` is the sum over r and s from 0 to 7 of
+  \|A(A\ :sub:`x` + s, A\ :sub:`y` + r) - B(B\ :sub:`x` + s, B\ :sub:`y` + r)\|
+  on 8-bit luma, at most 16,320.
+
+Decision
+  With S the smallest SAD\ :sub:`k` and T the register ``SAD_LIMIT``, the
+  refined label is none if S <= T. Otherwise it is the classified label if
+  that is covering or uncovering, and ambiguous if it is none or ambiguous.
+
+The refined labels of level 1 are final labels of level 1, and so they feed
+band marking at level 0.
+
+Output
+------
+
+Final level-0 labels leave on the label stream in raster order, one row after
+another. Each row takes ceil(W0 / 16) words. Label x of the row is in bits
+2(x mod 16)+1 to 2(x mod 16) of word x / 16, and fields past the end of the
+row are 0. ``lbl_last`` marks the last word of the frame. Label codes are
+0 none, 1 covering, 2 uncovering and 3 ambiguous.
+
+Processing order
+----------------
+
+The labels above do not depend on the order of work. The block works in row
+groups so that each coarser level stays one row ahead of the level that it
+feeds, and level-0 rows leave in order. Group g, from 0 on, runs these row
+tasks in turn, leaving out any row outside its level:
+
+#. level 2 row 0, in group 0 only
+#. level 2 row g+1
+#. level 1 rows 2g and 2g+1
+#. level 0 rows 4g-2, 4g-1, 4g and 4g+1
+
+Groups go on until every level-0 row has run. A row task of level L < 2 starts
+only when every level L+1 row that its band marking reads is final. For a
+level-1 row this is true by the order. A level-0 row waits until the band
+blocks of the level-1 rows that it reads have been refined.
+
+Work is the same whatever the width, so the 160-line workload and a 2,160-line
+4K frame run the same schedule, and the last group simply has fewer rows.
+
+Units and data flow
+-------------------
+
+================  ==========================================================
+Unit              Function
+================  ==========================================================
+Configuration     AXI4-Lite slave, registers, counters and ``cfg_irq``, on
+                  ``cfg_clk``
+Frame control     start and done between the clock domains, configuration
+                  copy, cycle counter
+Fetcher           AXI4 read master, row schedule, vector row fetch into the
+                  row buffers, tile tags, tile fetch into the tile caches,
+                  band work list, tile-miss condition
+Row buffers       four 256x128 macros in a ring, two records a word
+Classifier        3x3 window over three row buffers, ``LANES`` lanes that
+                  classify one block a cycle each, candidates
+Label map         one 256x64 macro, 32 labels a word, shared by the
+                  classifier, band marker, refiner and label output
+Band marker       upsampling from the label map and band marking; hands band
+                  blocks to the work list
+Refiner           four 64x256 tile caches, 16-lane aligner, 16 absolute
+                  differences a cycle, decision, label update
+Label output      raster-order assembly from the label map, output FIFO
+Global stall      copies of the registered tile-miss and output-almost-full
+                  conditions
+Pass-through      two register stages on the 288-bit pixel bus
+================  ==========================================================
+
+Row buffers
+~~~~~~~~~~~
+
+A row buffer word holds records 2w (bits 63 to 0) and 2w+1 (bits 127 to 64)
+of one row, so a 512-block row fills 256 words. The ring holds rows y-1, y
+and y+1 of the row task being classified while the fourth buffer fills. A
+change of level refills the ring. Each 256-bit vector beat carries two row
+buffer words. The first is written in the cycle the beat is accepted, the
+second in the next cycle from a 128-bit register, and ``m_axi_rready`` is low
+in that cycle. This is the only reason ``m_axi_rready`` is ever low.
+
+Label map
+~~~~~~~~~
+
+The 256 words form 16 row slots of 16 words. Label x of a row is in bits
+2(x mod 32)+1 to 2(x mod 32) of word x / 32 of its slot:
+
+========  ===============  =========================================
+Level     Slots            Slot of row y
+========  ===============  =========================================
+2         0 to 3           y mod 4
+1         4 to 7           4 + (y mod 4)
+0         8 to 15          8 + (y mod 8)
+========  ===============  =========================================
+
+By the processing order, a level-1 row task reads level-2 rows up to one
+ahead and one behind, and a level-0 row task reads four level-1 rows, so
+four slots a level suffice above level 0. A level-0 row task waits until the
+row eight below it has left on the label stream.
+
+Tile caches
+~~~~~~~~~~~
+
+There are four caches: frame A even tile columns, frame A odd, frame B even,
+frame B odd. Each holds 16 tile slots of 4 words. Word w of slot s, at address
+4s + w, holds rows 2w (bits 127 to 0) and 2w+1 (bits 255 to 128) of the tile,
+with pixel k of a row in bits 8k+7 to 8k of its half. A displaced 8x8 block
+spans at most two tile columns, one even and one odd, and two tile rows, so a
+read of the even and odd caches of one frame gives the 32 pixels of two rows
+that contain the block's 8.
+
+Tile lookup and allocation
+  When a band block enters the work list, its candidates' tiles are looked up
+  in turn, one candidate, frame and tile row a cycle, which is at most one
+  tile in each cache. A tile that the block does not touch is not looked up.
+  A hit marks the slot as used by the block. A miss takes a victim slot, sets
+  its tag, marks it as used and issues the 8-beat fetch at once. The victim
+  is the first unpinned slot at or after the one after the cache's last
+  victim, in slot order. If every slot of the cache is pinned, lookup waits.
+
+Pinning
+  Each list entry keeps a mask of the slots that it uses, 16 bits for each
+  cache. A slot is pinned while the mask of any listed block, or of the block
+  in the refiner, has its bit set. The refiner keeps its block's mask until it
+  has captured the block's last cache word, repeated reads included, so a
+  stall of any length cannot let a new fill overwrite a tile in use. A slot
+  with a fill in flight is always pinned, because a block leaves the list
+  only after its fills have arrived.
+
+Tile miss
+  The head of the list is ready when its lookup is complete and every slot in
+  its mask holds data. The tile-miss condition is registered from "the
+  refiner will take a block in the next cycle and the head is not ready". It
+  is a single 64-bit compare.
+
+Refiner schedule
+~~~~~~~~~~~~~~~~
+
+A band block takes four candidates of five read cycles. In read j (0 to 4)
+of a candidate, each frame reads the word of its even and odd cache that
+holds rows R + 2j - 1 and R + 2j when its origin row R is odd, or rows
+R + 2j - 2 and R + 2j - 1 when it is even (read 0 of an even-start frame is
+not used). An odd-start frame keeps the second row of its previous word, so
+in reads 1 to 4 both frames present block rows 2j-2 and 2j-1, and the 16
+aligner lanes subtract those two rows of 8 pixels. The 16-way shift of each
+row starts at pixel A\ :sub:`x` mod 16 of the 32-pixel window.
+
+A fill takes the cache's port from the aligner for one cycle. The refiner then
+holds its next read only, and the stage after the macro still takes the word
+that was read before the fill. While the global stall holds the refiner, its
+caches read the address of the read in flight again, from a register, so no
+word is lost.
+
+Global stall
+~~~~~~~~~~~~
+
+The classifier, band marker, refiner and label output share one stall, the OR
+of two registered conditions: tile miss and output almost-full. Each region
+(fetcher, each classifier lane, band marker, refiner, label output) has its
+own copy of both source registers, kept apart in synthesis, so the stall
+reaches every pipeline enable in the cycle after the condition as an ordinary
+single-cycle path. The fetcher's copy holds only the pop from the list to the
+refiner. Tile lookup, allocation, the AXI4 channels, the row and tile fills,
+the output FIFO's read side, the configuration and the pass-through never
+stall, so a tile miss can always be served.
+
+While a stage is held, the macro port that feeds it reads the address of the
+read in flight again, from a register. The row buffers, label map and tile
+caches all do this.
+
+The work list's registered almost-full holds the classifier's issue point,
+with room left for every block already in the lanes and the band marker. This
+hold is not part of the global stall, because the refiner must keep draining
+the list.
+
+Clocks and resets
+-----------------
+
+===========  ===========  ==============================================
+Clock        Frequency    Source
+===========  ===========  ==============================================
+``clk``      1.125 GHz    chip clock generator
+``cfg_clk``  562.5 MHz    the chip's synchronous divide-by-two of ``clk``,
+                          each rising edge aligned with one of ``clk``
+===========  ===========  ==============================================
+
+Every path between the two clocks is an ordinary timed path with no
+exception. A signal from ``clk`` to ``cfg_clk`` is carried as a level or a
+toggle, never as a one-cycle pulse.
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Each is asserted asynchronously by the chip, passes a two-flop synchronizer
+and then acts as a synchronous reset. In test mode the synchronizer is
+bypassed. Datapath registers have no reset.
+
+Reset of ``clk`` alone
+  A running frame is abandoned. The AXI4 read master and the label stream are
+  idle, and the chip resets the interconnect port that serves ``m_axi_*``
+  with the same reset, so no read data is outstanding after it. The AXI4-Lite
+  slave holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low
+  while the synchronized core reset is asserted, so a start written then is
+  not accepted. ``STATUS.BUSY`` reads 0 after the reset, and no done event or
+  interrupt is raised for the abandoned frame.
+
+Reset of ``cfg_clk`` alone
+  The registers return to their reset values and the AXI4-Lite slave accepts
+  nothing while the reset is asserted. A running frame finishes on the
+  configuration that the core copied at its start. Its completion after the
+  reset sets ``STATUS.DONE`` and, if enabled again, ``cfg_irq``.
+
+While either reset is asserted, the receiving register of each toggle
+crossing loads the sender's value, so no event is raised on either side.
+
+Modes and scan
+--------------
+
+=========  =======================  ==========================================
+Mode       ``scan_en``, test_mode   Clocks
+=========  =======================  ==========================================
+func       0, 0                     ``clk`` and ``cfg_clk`` as above
+shift      1, 1                     one 250 MHz test clock on both clock ports
+=========  =======================  ==========================================
+
+Scan is full. Every flop except the first stage of each reset synchronizer is
+on one of 32 chains. A chain keeps to one clock domain and holds at most 800
+flops. Each chain leaves through ``scan_out``, gated by ``scan_en`` so that
+scan outputs are 0 in func mode. Scan is inserted after synthesis. Clock gates
+are ASAP7 ICG cells behind a wrapper, with the test enable on ``scan_en``.
+
+Throughput
+----------
+
+Over all three levels, level 0 holds 16/21 of the blocks, and bands exist at
+levels 1 and 0. At 30% band density there are 0.3 x 20/21 = 0.286 band
+blocks per block, and 20 refine cycles each give 5.7 cycles per block.
+Each cache fill word costs the refiner one held cycle.
+
+The workload run processes one frame of 448 x 160 pixels (56 x 20 blocks at
+level 0, 1,470 blocks over all levels) at 30% band density at levels 1 and 0,
+from cold caches, against a memory that returns the first beat 160 cycles
+after the address handshake and one beat a cycle after that, with up to 32
+bursts outstanding. It prints ``FIGURE cycles_per_block``, the cycles from
+start to the last label divided by 1,470. The limit is 27 cycles.
+
+At 27 cycles a block, a 3,840-pixel stripe of 4,320 lines (340,200 blocks
+over all levels) takes 9.19 million cycles, 8.17 ms at 1.125 GHz, and fits a
+120 Hz frame (8.33 ms). A 4,096-pixel stripe of 4,320 lines has 362,880
+blocks and needs 25.8 cycles a block for 120 Hz.
