@@ -71,8 +71,9 @@ rows are read in bursts of up to 16 beats (ID 0). Each luma tile is one
 8-beat burst (ID 1). Beats of the two IDs may arrive in any interleaving.
 Beats of one ID arrive in order, as AXI4 requires.
 
-``m_axi_rready`` is high except in the cycle after an accepted ID 0 beat, when
-the beat's second row-buffer word is written. An error response does not stop
+Out of reset, ``m_axi_rready`` is high except in the cycle after an accepted
+ID 0 beat, when the beat's second row-buffer word is written. It is low while
+``clk``'s reset is asserted and in the first cycle after it. An error response does not stop
 the frame. The beat's data is used as returned and ``STATUS.AXI_ERROR`` is
 set.
 
@@ -134,7 +135,21 @@ Starting a frame
   ``IRQ_ENABLE`` are both 1. Write 1 to ``DONE`` to clear it.
 
 Counters
-  The three counters are cleared at each start and count on ``clk``.
+  The three counters are cleared at each start and by the configuration
+  reset, and count on ``clk``.
+
+After a configuration reset
+  A frame that was running goes on. ``STATUS.BUSY`` reads 1 until it ends,
+  a start written meanwhile is ignored and sets ``START_IGNORED``, and the
+  frame's end sets ``DONE``.
+
+Around a core reset
+  The slave's ready outputs are low from the first ``cfg_clk`` edge at which
+  the synchronized core reset is seen until the first edge after it ends. A
+  start accepted at the edge at which the core reset begins is kept, and the
+  frame runs once the reset ends, so ``BUSY`` stays 1 and ``DONE`` follows as
+  for any other start. A reset of ``clk`` alone abandons a running frame
+  without setting ``DONE``.
 
 Where requests meet
 -------------------
@@ -144,6 +159,8 @@ Case                                        Outcome
 ==========================================  ===========================================================
 Start written while ``BUSY`` is 1           ignored, ``STATUS.START_IGNORED`` is set
 Start written while ``clk``'s reset is on   not accepted: the slave's ready outputs are low
+Start accepted at the edge the core reset    kept, and run when the reset ends
+begins
 Write and read of one register in the       the read returns the value from before the write
 same ``cfg_clk`` cycle
 W1C write in the cycle a status event       the event wins and the bit stays set

@@ -307,9 +307,19 @@ Pinning
   cache. A slot is pinned while the mask of any listed block, or of the block
   in the refiner, has its bit set. The refiner keeps its block's mask until it
   has captured the block's last cache word, repeated reads included, so a
-  stall of any length cannot let a new fill overwrite a tile in use. A slot
-  with a fill in flight is always pinned, because a block leaves the list
-  only after its fills have arrived.
+  stall of any length cannot let a new fill overwrite a tile in use. The
+  fetcher has one refiner mask, so the refiner takes its next block only
+  while it holds none, or in the cycle in which it releases the last one,
+  and the new mask then wins over the release. The block being looked up
+  counts as listed, so its partial mask pins its own slots. A slot with a
+  fill in flight is therefore always pinned, because a block leaves the
+  list only after its fills have arrived. A tile that a block touches
+  twice hits the block's own slot, filled or not.
+
+Slot state
+  A slot holds data once the last word of its tile has been written. The
+  victim pointer of a cache moves only on a miss, and starts at slot 15, so
+  the first victim after a start is slot 0.
 
 Tile miss
   The head of the list is ready when its lookup is complete and every slot in
@@ -333,7 +343,9 @@ A fill takes the cache's port from the aligner for one cycle. The refiner then
 holds its next read only, and the stage after the macro still takes the word
 that was read before the fill. While the global stall holds the refiner, its
 caches read the address of the read in flight again, from a register, so no
-word is lost.
+word is lost. A fill written in the last held cycle skips that re-read, so the
+refiner holds for one more cycle after any held cycle in which a fill took a
+cache's port, and captures only after a real re-read.
 
 Global stall
 ~~~~~~~~~~~~
@@ -382,9 +394,14 @@ Reset of ``clk`` alone
   idle, and the chip resets the interconnect port that serves ``m_axi_*``
   with the same reset, so no read data is outstanding after it. The AXI4-Lite
   slave holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low
-  while the synchronized core reset is asserted, so a start written then is
-  not accepted. ``STATUS.BUSY`` reads 0 after the reset, and no done event or
-  interrupt is raised for the abandoned frame.
+  while the synchronized core reset is asserted, as seen through a register
+  on ``cfg_clk``, so a start written then is not accepted. That register
+  keeps the ports' paths within one ``cfg_clk`` period. A start accepted at
+  the one edge where the core reset has begun but is not yet seen is kept by
+  the core's start receiver, which holds its value during a core reset, and
+  runs when the reset ends. ``STATUS.BUSY`` reads 0 after the reset unless
+  such a start is pending, and no done event or interrupt is raised for the
+  abandoned frame.
 
 Reset of ``cfg_clk`` alone
   The registers return to their reset values and the AXI4-Lite slave accepts
@@ -393,7 +410,11 @@ Reset of ``cfg_clk`` alone
   reset sets ``STATUS.DONE`` and, if enabled again, ``cfg_irq``.
 
 While either reset is asserted, the receiving register of each toggle
-crossing loads the sender's value, so no event is raised on either side.
+crossing loads the sender's value, so no event is raised on either side. The
+one exception is the start receiver on ``clk``, which loads the sender's
+value during a configuration reset but holds during a core reset, so that a
+start accepted as the core reset begins is not lost. It cannot raise a
+spurious start, because the sender changes only on an accepted start.
 
 Modes and scan
 --------------
@@ -418,6 +439,15 @@ Over all three levels, level 0 holds 16/21 of the blocks, and bands exist at
 levels 1 and 0. At 30% band density there are 0.3 x 20/21 = 0.286 band
 blocks per block, and 20 refine cycles each give 5.7 cycles per block.
 Each cache fill word costs the refiner one held cycle.
+
+The reference model counts the tiles of the workload below with the caches,
+victim rule and processing order of this specification, pinning by the 32
+most recent listed blocks and the one in the refiner. It needs 1,129 tile
+fetches for 428 band blocks, 2.63 new tiles a band block against the five
+that the budget allows, and the figure moves by less than 2% for pin windows
+from 2 to 33 blocks. 16 slots cannot hold the tiles of 32 listed blocks, so
+lookup waits for a free slot about 17 blocks ahead of the refiner, which is
+still more than the memory's round trip.
 
 The workload run processes one frame of 448 x 160 pixels (56 x 20 blocks at
 level 0, 1,470 blocks over all levels) at 30% band density at levels 1 and 0,
