@@ -277,6 +277,13 @@ Level     Slots            Slot of row y
 0         8 to 15          8 + (y mod 8)
 ========  ===============  =========================================
 
+The classifier writes a row's labels a word at a time. A word that holds
+band blocks is read and written back in the next cycle with the band fields
+kept, because the refiner may already have written some of them while the
+word was filling. No update can be granted between that read and write. A
+band field holds the classified label until its refined label lands, and no
+reader looks at it before then.
+
 By the processing order, a level-1 row task reads level-2 rows up to one
 ahead and one behind, and a level-0 row task reads four level-1 rows, so
 four slots a level suffice above level 0. A level-0 row task waits until the

@@ -1,0 +1,165 @@
+// AXI4 read master
+
+module occ_axi_read
+  import occ_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+
+  // AR channel
+  output logic [1:0]   m_axi_arid,
+  output logic [39:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+
+  // R channel, rid bit 1 ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   m_axi_rid,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [255:0] m_axi_rdata,
+  input  logic [1:0]   m_axi_rresp,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready,
+
+  // Vector bursts
+  input  logic         vector_request_valid,
+  output logic         vector_request_ready,
+  input  logic [39:0]  vector_request_address,
+  input  logic [3:0]   vector_request_length,
+  output logic         vector_beat_valid,
+  input  logic         vector_burst_done,
+
+  // Tile bursts
+  input  logic         tile_request_valid,
+  output logic         tile_request_ready,
+  input  logic [39:0]  tile_request_address,
+  output logic         tile_beat_valid,
+  output logic [255:0] tile_beat_data,
+
+  // Frame counter events
+  output logic         tile_fetch_event,
+  output logic         axi_error_event
+);
+
+  localparam int OUTSTANDING_BITS = 6;
+  localparam logic [3:0] STREAK_LIMIT = 4'd15;
+  localparam logic [7:0] TILE_LENGTH = 8'd7;
+
+  logic [OUTSTANDING_BITS-1:0] outstanding;
+  logic [3:0] tile_streak;
+  logic [2:0] tile_beat_count;
+  logic issue_open;
+  logic grant_tile;
+  logic grant_vector;
+  logic burst_load;
+  logic beat_accept;
+  logic tile_beat_accept;
+  logic tile_burst_done;
+
+  // Arbitrate the AR slot
+  // A burst loads only into an empty slot, so m_axi_arready never reaches the request handshakes.
+  // Tiles win unless a vector burst has waited through STREAK_LIMIT tile grants.
+  assign issue_open = !m_axi_arvalid && (outstanding < OUTSTANDING_BITS'(OUTSTANDING_BURSTS));
+  assign grant_tile = tile_request_valid && !(vector_request_valid && tile_streak == STREAK_LIMIT);
+  assign grant_vector = vector_request_valid && !grant_tile;
+  assign tile_request_ready = issue_open && grant_tile;
+  assign vector_request_ready = issue_open && grant_vector;
+  assign burst_load = issue_open && (grant_tile || grant_vector);
+
+  // Count tile grants over a waiting vector burst
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_streak <= '0;
+    end else if (burst_load) begin
+      if (grant_tile && vector_request_valid) begin
+        tile_streak <= tile_streak + 4'd1;
+      end else begin
+        tile_streak <= '0;
+      end
+    end
+  end
+
+  // AR slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axi_arvalid <= 1'b0;
+      m_axi_arid <= ID_VECTOR;
+      m_axi_arlen <= '0;
+    end else if (burst_load) begin
+      m_axi_arvalid <= 1'b1;
+      m_axi_arid <= grant_tile ? ID_TILE : ID_VECTOR;
+      m_axi_arlen <= grant_tile ? TILE_LENGTH : {4'd0, vector_request_length};
+    end else if (m_axi_arready) begin
+      m_axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_load) begin
+      m_axi_araddr <= grant_tile ? tile_request_address : vector_request_address;
+    end
+  end
+
+  // Count outstanding bursts
+  // A burst counts from its load into the AR slot until its last beat.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding
+                     + OUTSTANDING_BITS'(burst_load)
+                     - OUTSTANDING_BITS'(vector_burst_done)
+                     - OUTSTANDING_BITS'(tile_burst_done);
+    end
+  end
+
+  // Route beats by ID
+  assign beat_accept = m_axi_rvalid && m_axi_rready;
+  assign vector_beat_valid = beat_accept && !m_axi_rid[0];
+  assign tile_beat_accept = beat_accept && m_axi_rid[0];
+  assign tile_burst_done = tile_beat_accept && tile_beat_count == 3'd7;
+
+  // Drop rready for the second word of a vector beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axi_rready <= 1'b0;
+    end else begin
+      m_axi_rready <= !vector_beat_valid;
+    end
+  end
+
+  // Count tile beats
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_beat_count <= '0;
+    end else if (tile_beat_accept) begin
+      tile_beat_count <= tile_beat_count + 3'd1;
+    end
+  end
+
+  // Forward tile beats in the cycle after acceptance
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_beat_valid <= 1'b0;
+    end else begin
+      tile_beat_valid <= tile_beat_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_beat_data <= m_axi_rdata;
+  end
+
+  // Event pulses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_fetch_event <= 1'b0;
+      axi_error_event <= 1'b0;
+    end else begin
+      tile_fetch_event <= m_axi_arvalid && m_axi_arready && m_axi_arid == ID_TILE;
+      axi_error_event <= beat_accept && m_axi_rresp != 2'b00;
+    end
+  end
+
+endmodule

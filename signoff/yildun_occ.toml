@@ -1,0 +1,50 @@
+include = "signoff/yildun_occ.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/yildun_occ/base/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes: the flow's SDC with scan held by case analysis
+[[mode]]
+name = "func"
+sdc = ["flow/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/shift.sdc"]
+
+# Macros: the kit's views, with simulation models of the project's own
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched into the placed database by the flow's own scan script"
+
+# Asynchronous reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "the chip asserts both resets asynchronously; each enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the reset is a tester-driven input"
