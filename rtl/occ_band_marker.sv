@@ -75,6 +75,7 @@ module occ_band_marker #(
   logic [1:0] word0_valid;
   logic [1:0] word1_valid;
   logic [1:0][1:0] previous;
+  logic [1:0][1:0] current;
   logic [1:0][3:0] request_word;
   logic returning;
   logic returning_stream;
@@ -167,10 +168,8 @@ module occ_band_marker #(
   always_ff @(posedge clk) begin
     word0 <= next_word0;
     word1 <= next_word1;
-    for (int stream = 0; stream < 2; stream++) begin
-      if (parent_advance) begin
-        previous[stream] <= word0[stream][1:0];
-      end
+    if (parent_advance) begin
+      previous <= current;
     end
   end
 
@@ -185,18 +184,16 @@ module occ_band_marker #(
   end
 
   // Upsample the parents
-  logic [1:0][1:0] current;
   logic [1:0][1:0] following;
   logic [1:0] centre_label;
   logic [LANES-1:0] new_band;
 
-  always_comb begin
-    for (int stream = 0; stream < 2; stream++) begin
-      current[stream] = word0[stream][1:0];
-      following[stream] = wrap ? word1[stream][1:0] : word0[stream][3:2];
-    end
-    centre_label = row_odd ? current[0] : current[1];
+  for (genvar stream = 0; stream < 2; stream++) begin : g_parent
+    assign current[stream] = word0[stream][1:0];
+    assign following[stream] = wrap ? word1[stream][1:0] : word0[stream][3:2];
   end
+
+  assign centre_label = row_odd ? current[0] : current[1];
 
   // Mark band blocks inside the level
   always_comb begin

@@ -102,12 +102,16 @@ module occ_class_threshold
   end
 
   // Store the threshold
-  always_ff @(posedge clk) begin
-    if (state == STATE_TEST && step == 4'd0) begin
-      if (!failing[11] && candidate < bound) begin
-        threshold[index[2]][index[1:0]] <= trial - 12'd1024;
-      end else begin
-        threshold[index[2]][index[1:0]] <= failing - 12'd1024;
+  threshold_t found;
+
+  assign found = (!failing[11] && candidate < bound) ? trial - 12'd1024 : failing - 12'd1024;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar boundary = 0; boundary < 4; boundary++) begin : g_boundary
+      always_ff @(posedge clk) begin
+        if (state == STATE_TEST && step == 4'd0 && index == 3'(4 * half + boundary)) begin
+          threshold[half][boundary] <= found;
+        end
       end
     end
   end

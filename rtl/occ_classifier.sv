@@ -103,14 +103,12 @@ module occ_classifier
     assign next_closing = next_last_group || (next_column[4:0] == 5'd31);
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      issue_control[lane].x = column + 10'(lane);
-      issue_control[lane].in_level = (issue_control[lane].x < width);
-      issue_control[lane].band = band[lane];
-      issue_control[lane].closing = closing;
-      issue_control[lane].last = last_group;
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_issue_control
+    assign issue_control[lane].x = column + 10'(lane);
+    assign issue_control[lane].in_level = (issue_control[lane].x < width);
+    assign issue_control[lane].band = band[lane];
+    assign issue_control[lane].closing = closing;
+    assign issue_control[lane].last = last_group;
   end
 
   // Check room for blocks in flight
@@ -333,10 +331,8 @@ module occ_classifier
     end
   end
 
-  always_comb begin
-    for (int index = 0; index < 32; index++) begin
-      keep_mask[2 * index +: 2] = {2{write_head.band_mask[index]}};
-    end
+  for (genvar index = 0; index < 32; index++) begin : g_keep
+    assign keep_mask[2 * index +: 2] = {2{write_head.band_mask[index]}};
   end
 
   // Share the read port, merge reads first

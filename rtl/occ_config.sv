@@ -196,7 +196,8 @@ module occ_config
   assign done_event = done_toggle != done_seen && !receive_hold;
   assign axi_error_rise = axi_error_flag && !axi_error_seen && !receive_hold;
 
-  // Hold BUSY from the start write until DONE is set. The core's busy level covers the frame between.
+  // Hold BUSY from the start write until DONE is set. The pending start covers the time until the
+  // core is busy, a core reset included, and the core's busy level covers the frame.
   assign status_busy = start_pending || core_busy || done_event;
 
   // Lay out the register words
@@ -268,7 +269,7 @@ module occ_config
       if (start_write && !status_busy) begin
         start_toggle <= !start_toggle;
       end
-      start_pending <= start_write && !status_busy;
+      start_pending <= (start_write && !status_busy) || (start_pending && !core_busy);
       status_done <= (status_done && !done_clear) || done_event;
       status_axi_error <= (status_axi_error && !axi_error_clear) || axi_error_rise;
       status_start_ignored <= (status_start_ignored && !start_ignored_clear) || (start_write && status_busy);

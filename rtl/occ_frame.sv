@@ -29,9 +29,13 @@ module occ_frame
   logic config_clk;
 
   // Receive the start toggle
+  // Load the sender's value in a configuration reset, and hold it in a core reset alone. A start
+  // accepted on the cfg_clk edge where the core reset begins then runs once the reset ends.
   always_ff @(posedge clk) begin
-    start_seen <= start_toggle;
     cfg_reset_seen <= cfg_reset;
+    if (cfg_reset || cfg_reset_seen || !reset) begin
+      start_seen <= start_toggle;
+    end
   end
 
   // A configuration reset clears start_toggle on the cfg_clk edge after this clock has

@@ -22,13 +22,6 @@ module occ_lane
     vector_t forward;
   } far_t;
 
-  // List neighbours in tie order (-1,-1), (0,-1), (1,-1), (-1,0), (1,0), (-1,1), (0,1), (1,1)
-  function automatic neighbour_t ordered_neighbour(input neighbour_t [2:0][2:0] neighbour, input int index);
-    int position;
-    position = (index < 4) ? index : index + 1;
-    return neighbour[position / 3][position % 3];
-  endfunction
-
   // Measure the L1 distance
   // With both component differences of one sign the distance is the difference of the component
   // sums, else the difference of the component differences, so two compares pick one of four
@@ -57,21 +50,22 @@ module occ_lane
   endfunction
 
   // Gather hits
+  logic [8:0] forward_hits;
+  logic [8:0] backward_hits;
   logic forward_hit;
   logic backward_hit;
 
-  always_comb begin
-    forward_hit = 1'b0;
-    backward_hit = 1'b0;
-    for (int j = 0; j < 3; j++) begin
-      for (int i = 0; i < 3; i++) begin
-        forward_hit |= in_neighbourhood.neighbour[j][i].hits.forward_x[i]
-                     & in_neighbourhood.neighbour[j][i].hits.forward_y[j];
-        backward_hit |= in_neighbourhood.neighbour[j][i].hits.backward_x[i]
-                      & in_neighbourhood.neighbour[j][i].hits.backward_y[j];
-      end
+  for (genvar j = 0; j < 3; j++) begin : g_hit_row
+    for (genvar i = 0; i < 3; i++) begin : g_hit_column
+      assign forward_hits[3 * j + i] = in_neighbourhood.neighbour[j][i].hits.forward_x[i]
+                                     & in_neighbourhood.neighbour[j][i].hits.forward_y[j];
+      assign backward_hits[3 * j + i] = in_neighbourhood.neighbour[j][i].hits.backward_x[i]
+                                      & in_neighbourhood.neighbour[j][i].hits.backward_y[j];
     end
   end
+
+  assign forward_hit = |forward_hits;
+  assign backward_hit = |backward_hits;
 
   // Apply the label table
   logic [1:0] label;
@@ -101,16 +95,21 @@ module occ_lane
     end
   end
 
+  // List neighbours in tie order (-1,-1), (0,-1), (1,-1), (-1,0), (1,0), (-1,1), (0,1), (1,1)
+  neighbour_t [7:0] ordered;
+
+  for (genvar index = 0; index < 8; index++) begin : g_order
+    localparam int POSITION = (index < 4) ? index : index + 1;
+    assign ordered[index] = in_neighbourhood.neighbour[POSITION / 3][POSITION % 3];
+  end
+
   // Measure the eight distances
   far_t [7:0] far_entry;
 
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      far_entry[index].forward = ordered_neighbour(in_neighbourhood.neighbour, index).forward;
-      far_entry[index].negated_backward = ordered_neighbour(in_neighbourhood.neighbour, index).negated_backward;
-      far_entry[index].distance = distance_of(ordered_neighbour(in_neighbourhood.neighbour, index),
-                                              in_neighbourhood.neighbour[1][1]);
-    end
+  for (genvar index = 0; index < 8; index++) begin : g_far
+    assign far_entry[index].forward = ordered[index].forward;
+    assign far_entry[index].negated_backward = ordered[index].negated_backward;
+    assign far_entry[index].distance = distance_of(ordered[index], in_neighbourhood.neighbour[1][1]);
   end
 
   // Advance valid bits

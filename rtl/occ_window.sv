@@ -159,8 +159,8 @@ module occ_window
     .gated_clk (word_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    for (int row = 0; row < 3; row++) begin
+  for (genvar row = 0; row < 3; row++) begin : g_word
+    always_ff @(posedge word_clk) begin
       if (read_slot.flush) begin
         word[row] <= {word[row][63:0], word[row][127:64]};
       end else begin
@@ -204,13 +204,8 @@ module occ_window
 
   // Clamp the right edge
   // A lane past the width copies the lane before it.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      source_lane[lane] = lane;
-      if (lane > 0 && !newest_slot.lanes[lane].in_level) begin
-        source_lane[lane] = lane - 1;
-      end
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_source
+    assign source_lane[lane] = (lane > 0 && !newest_slot.lanes[lane].in_level) ? lane - 1 : lane;
   end
 
   // Shift the window groups
@@ -219,13 +214,19 @@ module occ_window
     newest_slot <= compare_slot;
     centre_control <= newest_slot.lanes;
     newest <= entering;
-    for (int row = 0; row < 3; row++) begin
+  end
+
+  for (genvar row = 0; row < 3; row++) begin : g_shift_row
+    always_ff @(posedge group_clk) begin
       if (newest_slot.first) begin
         left[row] <= newest[row][0].neighbour;
       end else begin
         left[row] <= centre[row][LANES-1].neighbour;
       end
-      for (int lane = 0; lane < LANES; lane++) begin
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_shift_lane
+      always_ff @(posedge group_clk) begin
         centre[row][lane] <= newest[row][source_lane[lane]];
       end
     end
@@ -236,22 +237,24 @@ module occ_window
   assign lane_valid = newest_valid && !newest_slot.first;
   assign lane_control = centre_control;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_neighbourhood[lane].forward_error = centre[1][lane].forward_error;
-      lane_neighbourhood[lane].backward_error = centre[1][lane].backward_error;
-      for (int row = 0; row < 3; row++) begin
-        for (int offset = 0; offset < 3; offset++) begin
-          if (lane + offset == 0) begin
-            lane_neighbourhood[lane].neighbour[row][offset] = left[row];
-          end else if (lane + offset <= LANES) begin
-            lane_neighbourhood[lane].neighbour[row][offset] = centre[row][lane + offset - 1].neighbour;
-          end else begin
-            lane_neighbourhood[lane].neighbour[row][offset] = newest[row][0].neighbour;
-          end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hand_lane
+    neighbour_t [2:0][2:0] neighbour;
+
+    for (genvar row = 0; row < 3; row++) begin : g_hand_row
+      for (genvar offset = 0; offset < 3; offset++) begin : g_hand_offset
+        if (lane + offset == 0) begin : g_left
+          assign neighbour[row][offset] = left[row];
+        end else if (lane + offset <= LANES) begin : g_centre
+          assign neighbour[row][offset] = centre[row][lane + offset - 1].neighbour;
+        end else begin : g_newest
+          assign neighbour[row][offset] = newest[row][0].neighbour;
         end
       end
     end
+
+    assign lane_neighbourhood[lane].forward_error = centre[1][lane].forward_error;
+    assign lane_neighbourhood[lane].backward_error = centre[1][lane].backward_error;
+    assign lane_neighbourhood[lane].neighbour = neighbour;
   end
 
 endmodule
