@@ -222,13 +222,17 @@ module occ_classifier
   logic [31:0] merged_band;
   logic [3:0] map_slot;
 
+  // Select each field by a compare, not by a write at a variable offset. Yosys turns such a write
+  // into an over-wide part-select that Verilator reads without its offset.
   always_comb begin
     merged_word = label_word;
     merged_band = band_word;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (result[lane].control.in_level) begin
-        merged_word[2 * result[lane].control.x[4:0] +: 2] = result[lane].label;
-        merged_band[result[lane].control.x[4:0]] = result[lane].control.band;
+    for (int field = 0; field < 32; field++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (result[lane].control.in_level && result[lane].control.x[4:0] == 5'(field)) begin
+          merged_word[2 * field +: 2] = result[lane].label;
+          merged_band[field] = result[lane].control.band;
+        end
       end
     end
   end

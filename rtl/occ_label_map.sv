@@ -77,9 +77,11 @@ module occ_label_map (
   end
 
   // Replace one label of the word read for the update
-  always_comb begin
-    updated_word = macro_read_data;
-    updated_word[2*pending_index +: 2] = pending_label;
+  // Select each field by a compare, not by a write at a variable offset. Yosys turns such a write
+  // into an over-wide part-select that Verilator reads without its offset.
+  for (genvar field = 0; field < 32; field++) begin : g_field
+    assign updated_word[2*field +: 2] = (pending_index == 5'(field)) ? pending_label
+                                                                      : macro_read_data[2*field +: 2];
   end
 
   // Drive the macro
