@@ -71,6 +71,11 @@ rows are read in bursts of up to 16 beats (ID 0). Each luma tile is one
 8-beat burst (ID 1). Beats of the two IDs may arrive in any interleaving.
 Beats of one ID arrive in order, as AXI4 requires.
 
+When vector and tile bursts are both waiting, tile bursts are issued first,
+and a vector burst waits for at most 16 tile bursts. Once the first burst of
+a vector row has been issued, the rest of the row is waiting, so at most 16
+tile bursts are issued between two bursts of one row.
+
 Out of reset, ``m_axi_rready`` is high except in the cycle after an accepted
 ID 0 beat, when the beat's second row-buffer word is written. It is low while
 ``clk``'s reset is asserted and in the first cycle after it. An error response does not stop
@@ -149,7 +154,10 @@ Around a core reset
   start accepted at the edge at which the core reset begins is kept, and the
   frame runs once the reset ends, so ``BUSY`` stays 1 and ``DONE`` follows as
   for any other start. A reset of ``clk`` alone abandons a running frame
-  without setting ``DONE``.
+  without setting ``DONE``. Because ``rst_n`` passes a two-flop synchronizer, a
+  start accepted in the two ``clk`` cycles after ``rst_n`` falls, before the
+  synchronized reset begins, is treated as a start just before the reset: the
+  frame is abandoned, ``BUSY`` reads 0 afterwards and no ``DONE`` follows.
 
 Where requests meet
 -------------------

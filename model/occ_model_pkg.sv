@@ -73,6 +73,7 @@ package occ_model_pkg;
     int tile_lookup_waits;
     int tile_most_misses_block;
     int tile_most_pinned;
+    int tile_row_aliases;
     longint tile_window_sum;
 
     // Round half away from zero of value / 2**shift
@@ -534,6 +535,7 @@ package occ_model_pkg;
       tile_lookup_waits = 0;
       tile_most_misses_block = 0;
       tile_most_pinned = 0;
+      tile_row_aliases = 0;
       tile_window_sum = 0;
       release_floor = 0;
       for (int position = 0; position < work_count; position++) begin
@@ -565,6 +567,14 @@ package occ_model_pkg;
                 if (!seen.exists(key)) begin
                   seen[key] = 1;
                   tile_distinct++;
+                end
+
+                // Resident tile of the same column 512 tile rows above, which differs only in row bit 9
+                for (int s = 0; s < 16; s++) begin
+                  if (tile_y >= 512 && tag_valid[cache][s] && tag_x[cache][s] == tile_x &&
+                      tag_y[cache][s] == tile_y - 512) begin
+                    tile_row_aliases++;
+                  end
                 end
 
                 // Hit

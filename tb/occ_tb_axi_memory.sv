@@ -65,6 +65,53 @@ module occ_tb_axi_memory
     burst_count--;
   endfunction
 
+  // Bursts still to come in the vector row of a burst, 0 outside the pyramid
+  function automatic int bursts_after(longint unsigned address, int beats);
+    longint unsigned row_start;
+    int row_beats;
+    int left;
+    for (int level = 0; level < 3; level++) begin
+      if (address >= vector_base[level] &&
+          address < vector_base[level] + vector_pitch[level] * longint'(scene.level_height[level])) begin
+        row_start = vector_base[level] + (address - vector_base[level]) / vector_pitch[level] * vector_pitch[level];
+        row_beats = (scene.level_width[level] + 3) / 4;
+        left = row_beats - int'((address - row_start) / 32) - beats;
+        return (left > 0) ? (left + 15) / 16 : 0;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Tile bursts that come between two bursts of one vector row, which waits all along
+  function automatic void track_row_wait();
+    int after;
+    if (arid[0]) begin
+      if (vector_row_open) begin
+        row_tile_bursts++;
+        tiles_inside_rows++;
+        if (row_tile_bursts > most_row_tile_bursts) begin
+          most_row_tile_bursts = row_tile_bursts;
+        end
+        if (row_tile_bursts == 17) begin
+          report_error("vector burst waited for more than 16 tile bursts");
+        end
+      end
+    end else begin
+      after = bursts_after(longint'(araddr), int'(arlen) + 1);
+      vector_row_open = after > 0;
+      row_tile_bursts = 0;
+
+      // Hold AR once a row with two more bursts is under way
+      if (memory_hold_armed && after >= 2 && tile_bursts >= memory_hold_after_tiles) begin
+        memory_hold_armed = 0;
+        memory_ar_hold = 1;
+      end
+    end
+    if (ar_order.size() < 64) begin
+      ar_order.push_back(int'(arid[0]));
+    end
+  endfunction
+
   // Address checks of one accepted burst
   function automatic void check_address();
     longint unsigned end_address;
@@ -99,6 +146,7 @@ module occ_tb_axi_memory
       // Interconnect port reset with the core
       burst_count = 0;
       presented_burst = -1;
+      vector_row_open = 0;
       address_waiting = 0;
       accepted_vector_beat = 0;
       reset_high_cycles = 0;
@@ -124,6 +172,7 @@ module occ_tb_axi_memory
       // Accept an address
       if (arvalid && arready) begin
         check_address();
+        track_row_wait();
         if (burst_count < MOST_BURSTS) begin
           burst_address[burst_count] = longint'(araddr);
           burst_id[burst_count] = int'(arid[0]);
@@ -225,8 +274,12 @@ module occ_tb_axi_memory
         end
       end
 
-      // Address ready, optionally withheld
-      arready <= !random_percent(STREAM_MEMORY, memory_arready_low_percent);
+      // Address ready, optionally withheld, held low or given once in memory_ar_pace cycles
+      if (memory_ar_hold || (memory_ar_pace > 0 && cycle % memory_ar_pace != 0)) begin
+        arready <= 1'b0;
+      end else begin
+        arready <= !random_percent(STREAM_MEMORY, memory_arready_low_percent);
+      end
     end
   end
 

@@ -71,12 +71,23 @@ module occ_tb_label_checker
       end
     end
 
-    // Ready pattern
-    if (label_ready_force_low || random_percent(STREAM_LABEL, label_ready_low_percent)) begin
+    // Runs of low ready, a few cycles each, begun while a word is offered
+    if (label_ready_burst_left == 0 && label_ready_burst_percent > 0 && lbl_valid) begin
+      if (random_percent(STREAM_LABEL, label_ready_burst_percent)) begin
+        label_ready_burst_left = random_range(STREAM_LABEL, 2, label_ready_burst_longest);
+      end
+    end
+
+    // Ready pattern, the last word of a frame kept waiting until released
+    if (label_ready_force_low || random_percent(STREAM_LABEL, label_ready_low_percent) || label_ready_burst_left > 0 ||
+        (label_hold_last && !label_release_last && label_armed && label_index == expected_count - 1)) begin
       lbl_ready <= 1'b0;
       label_ready_low_cycles++;
     end else begin
       lbl_ready <= 1'b1;
+    end
+    if (label_ready_burst_left > 0) begin
+      label_ready_burst_left--;
     end
   end
 

@@ -30,6 +30,10 @@ package occ_tb_pkg;
   int memory_error_percent = 0;
   int memory_arready_low_percent = 0;
   bit memory_rid_upper_random = 0;
+  bit memory_ar_hold = 0;
+  bit memory_hold_armed = 0;
+  int memory_hold_after_tiles = 0;
+  int memory_ar_pace = 0;
 
   // Memory model counters
   int tile_bursts = 0;
@@ -40,6 +44,13 @@ package occ_tb_pkg;
   int rready_low_cycles = 0;
   int most_outstanding = 0;
   int interleaved_switches = 0;
+
+  // Vector rows against tile bursts on AR
+  bit vector_row_open = 0;
+  int row_tile_bursts = 0;
+  int most_row_tile_bursts = 0;
+  int tiles_inside_rows = 0;
+  int ar_order[$];
 
   // Label stream
   logic [31:0] expected_words[MOST_WORDS];
@@ -52,6 +63,12 @@ package occ_tb_pkg;
   bit label_ready_force_low = 0;
   int label_ready_low_cycles = 0;
   int label_hold_cycles = 0;
+  int label_ready_burst_percent = 0;
+  int label_ready_burst_longest = 4;
+  int label_ready_burst_left = 0;
+  bit label_hold_last = 0;
+  bit label_release_last = 0;
+  int tile_beats_in_label_waits = 0;
 
   // Error report, the first 30 printed
   function automatic void report_error(string message);

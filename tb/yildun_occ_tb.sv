@@ -99,6 +99,9 @@ module yildun_occ_tb
   int pix_walking_bit = 0;
   logic [287:0] pix_sampled[2] = '{default: '0};
   logic cfg_irq_previous = 1'b0;
+  logic cfg_irq_at_clk = 1'b0;
+  bit powered_up = 0;
+  int label_wait_run = 0;
   int parity_total[4] = '{default: 0};
   int shift_total_a[16] = '{default: 0};
   int shift_total_b[16] = '{default: 0};
@@ -243,6 +246,18 @@ module yildun_occ_tb
     if (core_reset_low_cycles > 7 && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
       report_error("AXI4-Lite slave ready during core reset");
     end
+
+    // No done event once the synchronized core reset holds the receiver, from the third edge on
+    if (powered_up && cfg_rst_n && cfg_irq && !cfg_irq_at_clk && core_reset_low_cycles >= 4) begin
+      report_error($sformatf("CFG_IRQ rose %0d clk edges into a core reset", core_reset_low_cycles - 1));
+    end
+    cfg_irq_at_clk = cfg_irq;
+
+    // Tile beats taken while the label stream has waited two cycles or more
+    if (m_axi_rvalid && m_axi_rready && m_axi_rid[0] && label_wait_run >= 2) begin
+      tile_beats_in_label_waits++;
+    end
+    label_wait_run = (lbl_valid && !lbl_ready) ? label_wait_run + 1 : 0;
     if (clk_cycle > watchdog_cycles) begin
       $display("ERROR: watchdog expired after %0d cycles in test %s", clk_cycle, test_name);
       $display("BENCH FAIL");
@@ -523,6 +538,22 @@ module yildun_occ_tb
     run_frame("backpressure", 1, 200000);
     prepare_random("backpressure random", make_config(20, 8, 13, 500, 0, 0, 160, 64), 7, 40, 2, 1023);
     run_frame("backpressure random", 0, 200000);
+
+    // Tile misses against a memory of short latency and runs of low ready, so fills land while the
+    // output holds the refiner, also in the last held cycle
+    memory_latency = 12;
+    label_ready_low_percent = 0;
+    label_ready_burst_percent = 50;
+    label_ready_burst_longest = 6;
+    tile_beats_in_label_waits = 0;
+    prepare_objects("backpressure short latency", make_config(512, 4, 40, 400, 300, 0, 4096, 32), 9, 16, 24, 16, 64);
+    run_frame("backpressure short latency", 0, 200000);
+    $display("FIGURE tile_beats_in_label_waits %0d", tile_beats_in_label_waits);
+    if (tile_beats_in_label_waits == 0) begin
+      report_error("backpressure short latency: no tile beat arrived while the label stream waited");
+    end
+    label_ready_burst_percent = 0;
+    memory_latency = 160;
     $display("FIGURE label_ready_low_cycles %0d", label_ready_low_cycles);
     $display("FIGURE label_hold_cycles %0d", label_hold_cycles);
     if (label_hold_cycles == 0) begin
@@ -649,6 +680,173 @@ module yildun_occ_tb
     u_axil.read_checked(REG_ID, data, completed);
     if (data != ID_VALUE) begin
       report_error("reset_core: ID wrong after the resets");
+    end
+
+    memory_latency = 40;
+    prepare_random("reset_core small", make_config(8, 4, 60, 200, 0, 0, 64, 32), 37, 30, 1, 1023);
+    program_frame();
+    reset_at_start_write();
+    reset_at_last_label();
+    memory_latency = 160;
+  endtask
+
+  // BUSY stays 1 and DONE 0 until the last label word, which ends the frame
+  task automatic poll_busy(string name);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    while (!label_done && polls < 2000) begin
+      u_axil.read(REG_STATUS, status);
+      if (u_axil.read_accept_time < last_label_time || !label_done) begin
+        if (!status[0] || status[1]) begin
+          report_error($sformatf("%s: STATUS 0x%08h before the last label", name, status));
+        end
+      end
+      cfg_cycles(20);
+      polls++;
+    end
+  endtask
+
+  // Start write against rst_n falling from three clk cycles before to three after the write is presented.
+  // The synchronized core reset begins at the second clk edge after the fall. A start taken before that
+  // edge is abandoned with the frame; one taken at or after it runs exactly once after the reset.
+  task automatic reset_at_start_write();
+    realtime fall_time;
+    realtime release_time;
+    logic [31:0] status;
+    int rises_before;
+    int kept;
+    string name;
+    kept = 0;
+    for (int offset = 2; offset <= 8; offset++) begin
+      name = $sformatf("reset_core start %0d", offset - 5);
+      clear_status();
+      rises_before = irq_rises;
+      arm_labels();
+      tile_bursts_at_start = tile_bursts;
+
+      // The write task presents the start on the fifth clk edge from here, a falling cfg_clk edge
+      @(posedge cfg_clk);
+      fork
+        begin
+          clk_cycles(4);
+          u_axil.write(REG_CTRL, CTRL_START | CTRL_IRQ_ENABLE);
+        end
+        begin
+          clk_cycles(offset);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          fall_time = $realtime;
+          clk_cycles(16);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+
+      // Taken before the core reset began: abandoned
+      if (u_axil.write_accept_time < fall_time + period_ns) begin
+        label_armed = 0;
+        clk_cycles(40);
+        u_axil.read(REG_STATUS, status);
+        if ((status & (STATUS_BUSY | STATUS_DONE)) != 0 || irq_rises != rises_before) begin
+          report_error($sformatf("%s: STATUS 0x%08h after a reset that abandoned the frame", name, status));
+        end
+        $display("NOTE %s: start taken %0.1f ns after rst_n fell, before the core reset, frame abandoned", name,
+                 u_axil.write_accept_time - fall_time);
+        continue;
+      end
+
+      // Taken once the core reset began: one frame after the reset
+      if (u_axil.write_accept_time < release_time) begin
+        kept++;
+        frame_start_time = release_time;
+        $display("NOTE %s: start taken %0.1f ns after rst_n fell and kept", name, u_axil.write_accept_time - fall_time);
+      end else begin
+        frame_start_time = u_axil.write_accept_time;
+        $display("NOTE %s: start taken after the reset", name);
+      end
+      poll_busy(name);
+      wait_labels(name, 100000);
+      check_frame_end(name, 1);
+      clk_cycles(400);
+      u_axil.read(REG_STATUS, status);
+      if (status[0] || irq_rises != rises_before + 1) begin
+        report_error($sformatf("%s: STATUS 0x%08h and %0d interrupts after the frame", name, status,
+                               irq_rises - rises_before));
+      end
+    end
+    if (kept == 0) begin
+      report_error("reset_core: no start was taken as the core reset began");
+    end
+  endtask
+
+  // Core reset from three clk cycles before to three after the last label word leaves. DONE may be
+  // set only by a done event that reaches the configuration side before the reset holds it.
+  task automatic reset_at_last_label();
+    logic [31:0] status;
+    int rises_before;
+    int with_done;
+    int without_done;
+    int cycles;
+    with_done = 0;
+    without_done = 0;
+    label_hold_last = 1;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = -2; offset <= 4; offset++) begin
+        clear_status();
+        rises_before = irq_rises;
+        label_release_last = 0;
+        start_frame(1);
+
+        // Last word waiting at the port
+        cycles = 0;
+        while (!(lbl_valid && lbl_last && !lbl_ready) && cycles < 100000) begin
+          @(posedge clk);
+          cycles++;
+        end
+        if (cycles >= 100000) begin
+          report_error("reset_core last label: last word never presented");
+        end
+
+        // Ready in the third cycle, reset in the cycle given by the offset
+        @(posedge cfg_clk);
+        clk_cycles(parity);
+        for (int cycle = 0; cycle <= 6; cycle++) begin
+          #(period_ns * 0.3);
+          if (cycle == 2) begin
+            label_release_last = 1;
+          end
+          if (cycle == 2 + offset) begin
+            rst_n = 1'b0;
+          end
+          @(posedge clk);
+        end
+        clk_cycles(16);
+        label_armed = 0;
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        clk_cycles(40);
+
+        // Either a completed frame or an abandoned one, never BUSY afterwards
+        u_axil.read(REG_STATUS, status);
+        if (status[0] || status[1] != (irq_rises != rises_before) || irq_rises > rises_before + 1) begin
+          report_error($sformatf("reset_core last label: STATUS 0x%08h, %0d interrupts, reset at %0d cycles",
+                                 status, irq_rises - rises_before, offset - 1));
+        end
+        if (status[1]) begin
+          with_done++;
+        end else begin
+          without_done++;
+        end
+        $display("NOTE reset_core last label: cfg phase %0d, reset %0d cycles after the last word, DONE %0d", parity,
+                 offset - 1, status[1]);
+      end
+    end
+    label_hold_last = 0;
+    label_release_last = 0;
+    if (with_done == 0 || without_done == 0) begin
+      report_error("reset_core last label: the offsets do not reach both sides of the done event");
     end
   endtask
 
@@ -791,6 +989,54 @@ module yildun_occ_tb
     run_frame("axi_stress vectors", 0, 200000);
     $display("FIGURE full_rate_vector_beats %0d", vector_beats - beats_before);
     $display("FIGURE full_rate_rready_low_cycles %0d", rready_low_cycles - low_before);
+    tiles_before_vectors();
+  endtask
+
+  // Rows of four vector bursts against tile misses. AR is held once a row has two bursts to go, long
+  // enough for lookups to queue tile fetches. Tiles then go first, and paced address handshakes keep
+  // tiles waiting at every grant, so a row's burst waits for the longest run of tile bursts.
+  task automatic tiles_before_vectors();
+    int cycles;
+    scene.jitter_percent = 10;
+    prepare_objects("axi_stress rows", make_config(200, 8, 30, 400, 300, 0, 1600, 64), 19, 8, 12, 16, 64);
+    most_row_tile_bursts = 0;
+    tiles_inside_rows = 0;
+    memory_hold_after_tiles = tile_bursts + 40;
+    memory_hold_armed = 1;
+    fork
+      run_frame("axi_stress rows", 0, 200000);
+      begin
+        cycles = 0;
+        while (!memory_ar_hold && cycles < 100000) begin
+          @(posedge clk);
+          cycles++;
+        end
+        clk_cycles(300);
+        ar_order.delete();
+        memory_ar_hold = 0;
+
+        // The burst held in the AR slot, then a tile burst ahead of the waiting row
+        cycles = 0;
+        while (ar_order.size() < 2 && cycles < 1000) begin
+          @(posedge clk);
+          cycles++;
+        end
+        if (ar_order.size() < 2 || ar_order[1] != 1) begin
+          report_error("axi_stress rows: a vector burst went ahead of waiting tile bursts after the AR hold");
+        end
+        memory_ar_pace = 6;
+        clk_cycles(1500);
+        memory_ar_pace = 0;
+      end
+    join
+    if (memory_hold_armed) begin
+      report_error("axi_stress rows: AR never held in a row of vector bursts");
+    end
+    $display("FIGURE tile_bursts_inside_vector_rows %0d", tiles_inside_rows);
+    $display("FIGURE most_tile_bursts_before_vector_burst %0d", most_row_tile_bursts);
+    if (tiles_inside_rows == 0) begin
+      report_error("axi_stress rows: no tile burst went ahead of a waiting vector row");
+    end
   endtask
 
   // Register map, access types and requests that meet
@@ -799,6 +1045,10 @@ module yildun_occ_tb
     logic [31:0] rw_mask[18];
     logic [11:0] unlisted[6];
     logic [11:0] read_only[4];
+    logic [11:0] strobe_address[21];
+    logic [31:0] strobe_mask[21];
+    logic [31:0] ones;
+    logic [31:0] lane_bits;
     logic [31:0] data;
     logic [31:0] pattern;
     logic [31:0] previous;
@@ -853,6 +1103,33 @@ module yildun_occ_tb
     u_axil.write_strobe(REG_FRAME_DIMS, 32'h0000_0000, 4'b0000, 0, completed);
     u_axil.expect_value(REG_FRAME_DIMS, 32'h3f00_3f00, 32'hffff_ffff, "no strobes");
     u_axil.write(REG_FRAME_DIMS, 32'd0);
+
+    // Each strobe bit alone on every read-write register, clearing and then setting its byte
+    for (int k = 0; k < 18; k++) begin
+      strobe_address[k] = rw_address[k];
+      strobe_mask[k] = rw_mask[k];
+    end
+    strobe_address[18] = 12'h068;
+    strobe_mask[18] = 32'hffff_ff00;
+    strobe_address[19] = 12'h06c;
+    strobe_mask[19] = 32'h0000_00ff;
+    strobe_address[20] = 12'h070;
+    strobe_mask[20] = 32'h00ff_ff00;
+    for (int k = 0; k < 21; k++) begin
+      ones = (k == 0) ? 32'hffff_fffe : 32'hffff_ffff;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_bits = 32'hff << (8 * lane);
+        u_axil.write(strobe_address[k], ones);
+        u_axil.write_strobe(strobe_address[k], 32'd0, 4'(1 << lane), 0, completed);
+        u_axil.expect_value(strobe_address[k], ones & strobe_mask[k] & ~lane_bits, 32'hffff_ffff,
+                            $sformatf("zeros through strobe %0d", lane));
+        u_axil.write(strobe_address[k], 32'd0);
+        u_axil.write_strobe(strobe_address[k], ones, 4'(1 << lane), 0, completed);
+        u_axil.expect_value(strobe_address[k], ones & strobe_mask[k] & lane_bits, 32'hffff_ffff,
+                            $sformatf("ones through strobe %0d", lane));
+      end
+      u_axil.write(strobe_address[k], 32'd0);
+    end
 
     // Read-only, unlisted and write-one-to-clear with nothing set
     for (int k = 0; k < 4; k++) begin
@@ -1035,6 +1312,35 @@ module yildun_occ_tb
     // Tall frame of 2,160 lines at the smallest width
     prepare_random("limits tall", make_config(4, 270, 24, 300, 0, 0, 32, 2160), 59, 24, 1, 1023);
     run_frame("limits tall", 0, 300000);
+
+    // Tallest frame, with zero vectors and band blocks only at the top and below luma row 4,096. No tile
+    // is fetched in the rows between, so the first tile of each cache stays in slot 0, and the bottom
+    // rows look up the tile 512 tile rows below it, whose tag differs from it only in row bit 9.
+    // Frame B equals frame A, so only a wrong tile makes a refined label other than none.
+    memory_latency = 24;
+    scene.set_geometry(make_config(4, 540, 32, 100, 200, 0, 32, 4320));
+    for (int level = 0; level < 3; level++) begin
+      scene.paint_level(level, 0, 0, 0, 0, 10, 10);
+      scene.paint_rows(level, 0, 10, 900);
+      scene.paint_rows(level, 4 >> level, 10, 10);
+      scene.paint_rows(level, 512 >> level, 10, 900);
+    end
+    for (int index = 0; index < scene.frame_width * scene.frame_height; index++) begin
+      scene.luma_a[index] = 16'(random_word(STREAM_SCENE));
+      scene.luma_b[index] = scene.luma_a[index];
+    end
+    scene.model_run();
+    scene.tile_count(33);
+    scene.layout_memory(64'h7c_0000_0000, 0);
+    scene.build_memory();
+    scene.print_model_figures("limits tallest");
+    scene.print_tile_figures("limits tallest");
+    $display("MODEL limits tallest: %0d lookups with a resident tile 512 tile rows above", scene.tile_row_aliases);
+    if (scene.tile_row_aliases == 0) begin
+      report_error("limits tallest: no lookup past tile row 512 meets its tile 512 rows above");
+    end
+    run_frame("limits tallest", 0, 200000);
+    memory_latency = 160;
   endtask
 
   // Every row parity pair and every pixel shift of the aligner
@@ -1072,6 +1378,22 @@ module yildun_occ_tb
         end
       end
     join
+    misses_after_shared_tiles();
+  endtask
+
+  // Consecutive band blocks that share tiles, short drops of ready and then blocks that miss
+  task automatic misses_after_shared_tiles();
+    memory_gap_percent = 0;
+    memory_latency = 40;
+    label_ready_burst_percent = 50;
+    label_ready_burst_longest = 10;
+    scene.jitter_percent = 0;
+    prepare_objects("misses shared", make_config(512, 4, 32, 400, 300, 0, 4096, 32), 77, 16, 6, 16, 64);
+    scene.tile_count(33);
+    scene.print_tile_figures("misses shared");
+    run_frame("misses shared", 0, 200000);
+    label_ready_burst_percent = 0;
+    memory_latency = 160;
   endtask
 
   // Every slot of a cache pinned by listed blocks
@@ -1096,6 +1418,7 @@ module yildun_occ_tb
     scene = new();
     $display("TEST %s, clk period %0.6f ns", test_name, period_ns);
     reset_both();
+    powered_up = 1;
     case (test_name)
       "workload": begin
         watchdog_cycles = 250000;
