@@ -227,6 +227,37 @@ Work is the same whatever the width, so the 160-line workload and a 2,160-line
 Units and data flow
 -------------------
 
+The number of classifier lanes is the parameter ``LANES`` of ``yildun_occ``.
+It was planned at two, at about 49,000 cells in all, and was set after the
+first synthesis to the value whose cell count lies nearest that figure. The
+first flat synthesis gave 84,336 cells with two lanes and 66,949 with one, so
+``LANES`` is 1. With one lane the classifier still labels a block a cycle,
+far above the refiner's rate, and the workload measures 9.95 cycles a block
+against 9.89 with two. The estimates of the plan are corrected below from the
+hierarchical synthesis of the same RTL with two lanes (cells after mapping,
+with flip-flops):
+
+================  ===========  ==================  =======================
+Unit              Planned      Synthesized         Main reason
+================  ===========  ==================  =======================
+Fetcher           12,000       33,456 (9,833 ff)   work list of 32 entries
+                                                   with candidates and slot
+                                                   masks, tags, fill FIFOs
+Classifier        2 x 10,000   31,341 (5,767 ff)   window and band marker
+                                                   stay when a lane goes;
+                                                   one lane is about 13,900
+Refiner           8,000        12,140 (1,181 ff)   two 16-way aligners and
+                                                   the origin arithmetic
+Configuration     2,000        2,684 and 1,358     frame control holds the
+                                                   copied configuration
+Label output      2,000        1,647
+Label map         2,500        403                 band marking sits in the
+                                                   classifier
+Pass-through      1,300        1,152
+Global stall      300          33
+Wrappers          400          84
+================  ===========  ==================  =======================
+
 ================  ==========================================================
 Unit              Function
 ================  ==========================================================

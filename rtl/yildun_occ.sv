@@ -3,7 +3,7 @@
 module yildun_occ
   import occ_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         cfg_clk,
