@@ -3,8 +3,8 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/yildun_occ/base/1_synth.v"
-odb = "build/flow/final.odb"
+synth = "build/flow/synth.v"
+odb = "build/flow/place.odb"
 gds = "build/flow/final.gds"
 
 # Modes: the flow's SDC with scan held by case analysis
