@@ -290,9 +290,12 @@ A row buffer word holds records 2w (bits 63 to 0) and 2w+1 (bits 127 to 64)
 of one row, so a 512-block row fills 256 words. The ring holds rows y-1, y
 and y+1 of the row task being classified while the fourth buffer fills. A
 change of level refills the ring. Each 256-bit vector beat carries two row
-buffer words. The first is written in the cycle the beat is accepted, the
-second in the next cycle from a 128-bit register, and ``m_axi_rready`` is low
-in that cycle. This is the only reason ``m_axi_rready`` is ever low.
+buffer words. An accepted beat is first registered, so the first word is
+written in the cycle after acceptance and the second in the cycle after that
+from a 128-bit register. ``m_axi_rready`` is low only in the cycle after an
+accepted ID 0 beat, so no beat is accepted while the first word is written and
+the next beat's first word cannot collide with the second. This is the only
+reason ``m_axi_rready`` is ever low.
 
 Label map
 ~~~~~~~~~

@@ -28,6 +28,7 @@ module occ_axi_read
   input  logic [39:0]  vector_request_address,
   input  logic [3:0]   vector_request_length,
   output logic         vector_beat_valid,
+  output logic [255:0] vector_beat_data,
   input  logic         vector_burst_done,
 
   // Tile bursts
@@ -54,7 +55,10 @@ module occ_axi_read
   logic grant_vector;
   logic burst_load;
   logic beat_accept;
-  logic tile_beat_accept;
+  logic beat_valid;
+  logic beat_id;
+  logic [1:0] beat_resp;
+  logic [255:0] beat_data;
   logic tile_burst_done;
 
   // Arbitrate the AR slot
@@ -102,7 +106,8 @@ module occ_axi_read
   end
 
   // Count outstanding bursts
-  // A burst counts from its load into the AR slot until its last beat.
+  // A burst counts from its load into the AR slot until the cycle after its last beat leaves the beat
+  // stage, which overstates the count by a cycle or two and so never lets more than 32 be in flight.
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
@@ -114,41 +119,48 @@ module occ_axi_read
     end
   end
 
-  // Route beats by ID
-  assign beat_accept = m_axi_rvalid && m_axi_rready;
-  assign vector_beat_valid = beat_accept && !m_axi_rid[0];
-  assign tile_beat_accept = beat_accept && m_axi_rid[0];
-  assign tile_burst_done = tile_beat_accept && tile_beat_count == 3'd7;
-
   // Drop rready for the second word of a vector beat
+  assign beat_accept = m_axi_rvalid && m_axi_rready;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       m_axi_rready <= 1'b0;
     end else begin
-      m_axi_rready <= !vector_beat_valid;
+      m_axi_rready <= !(beat_accept && !m_axi_rid[0]);
     end
   end
+
+  // Register the accepted beat
+  // Every use of a beat works from this stage, so the R channel inputs only reach these flops and rready.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_id <= m_axi_rid[0];
+    beat_resp <= m_axi_rresp;
+    beat_data <= m_axi_rdata;
+  end
+
+  // Route beats by ID
+  // Both streams see a beat in the cycle after its acceptance.
+  assign vector_beat_valid = beat_valid && !beat_id;
+  assign vector_beat_data = beat_data;
+  assign tile_beat_valid = beat_valid && beat_id;
+  assign tile_beat_data = beat_data;
+  assign tile_burst_done = tile_beat_valid && tile_beat_count == 3'd7;
 
   // Count tile beats
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_beat_count <= '0;
-    end else if (tile_beat_accept) begin
+    end else if (tile_beat_valid) begin
       tile_beat_count <= tile_beat_count + 3'd1;
     end
-  end
-
-  // Forward tile beats in the cycle after acceptance
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tile_beat_valid <= 1'b0;
-    end else begin
-      tile_beat_valid <= tile_beat_accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tile_beat_data <= m_axi_rdata;
   end
 
   // Event pulses
@@ -158,7 +170,7 @@ module occ_axi_read
       axi_error_event <= 1'b0;
     end else begin
       tile_fetch_event <= m_axi_arvalid && m_axi_arready && m_axi_arid == ID_TILE;
-      axi_error_event <= beat_accept && m_axi_rresp != 2'b00;
+      axi_error_event <= beat_valid && beat_resp != 2'b00;
     end
   end
 

@@ -78,6 +78,7 @@ module occ_fetcher
   logic [39:0] vector_request_address;
   logic [3:0] vector_request_length;
   logic vector_beat_valid;
+  logic [255:0] vector_beat_data;
   logic vector_burst_done;
   logic tile_request_valid;
   logic tile_request_ready;
@@ -127,6 +128,7 @@ module occ_fetcher
     .vector_request_address (vector_request_address),
     .vector_request_length  (vector_request_length),
     .vector_beat_valid      (vector_beat_valid),
+    .vector_beat_data       (vector_beat_data),
     .vector_burst_done      (vector_burst_done),
     .tile_request_valid     (tile_request_valid),
     .tile_request_ready     (tile_request_ready),
@@ -154,7 +156,7 @@ module occ_fetcher
     .vector_request_address (vector_request_address),
     .vector_request_length  (vector_request_length),
     .vector_beat_valid      (vector_beat_valid),
-    .vector_beat_data       (m_axi_rdata),
+    .vector_beat_data       (vector_beat_data),
     .vector_burst_done      (vector_burst_done),
     .row_write_enable       (row_write_enable),
     .row_write_address      (row_write_address),

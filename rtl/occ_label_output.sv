@@ -55,6 +55,7 @@ module occ_label_output
   logic [1:0] read_pointer;
   logic [2:0] entry_count;
   logic high_half;
+  logic head_valid;
   logic head_final_word;
   logic word_pop;
   logic entry_pop;
@@ -124,11 +125,9 @@ module occ_label_output
 
   // Send the low half, then the high half
   assign head_entry = entry_data[read_pointer];
-  assign lbl_valid = entry_count != 3'd0;
-  assign lbl_data = high_half ? head_entry[63:32] : head_entry[31:0];
+  assign head_valid = entry_count != 3'd0;
   assign head_final_word = high_half || !entry_two[read_pointer];
-  assign lbl_last = lbl_valid && entry_last[read_pointer] && head_final_word;
-  assign word_pop = lbl_valid && lbl_ready;
+  assign word_pop = head_valid && (!lbl_valid || lbl_ready);
   assign entry_pop = word_pop && head_final_word;
 
   always_ff @(posedge clk) begin
@@ -151,7 +150,29 @@ module occ_label_output
         high_half <= !head_final_word;
       end
       almost_full <= output_almost_full_next;
-      frame_done <= word_pop && lbl_last;
+      frame_done <= lbl_valid && lbl_ready && lbl_last;
+    end
+  end
+
+  // Output register
+  // The stage refills from the head in the cycle its word is taken. It sits outside the four entries, so the
+  // almost-full count needs no change.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lbl_valid <= 1'b0;
+      lbl_last <= 1'b0;
+    end else if (word_pop) begin
+      lbl_valid <= 1'b1;
+      lbl_last <= entry_last[read_pointer] && head_final_word;
+    end else if (lbl_ready) begin
+      lbl_valid <= 1'b0;
+      lbl_last <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_pop) begin
+      lbl_data <= high_half ? head_entry[63:32] : head_entry[31:0];
     end
   end
 

@@ -185,7 +185,8 @@ module occ_vector_fill
   end
 
   // Hold the second word of a beat
-  // The second word is written in the very next cycle, when rready is low, so these registers load every cycle.
+  // The second word is written in the cycle after the first. rready was low in the first word's cycle, so
+  // no beat leaves the beat stage with it and these registers can load every cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       second_pending <= 1'b0;
@@ -201,7 +202,7 @@ module occ_vector_fill
     second_last <= head_final_beat;
   end
 
-  // Write the first word in the accept cycle
+  // Write the first word from the beat stage
   always_comb begin
     row_write_enable = '0;
     if (second_pending) begin
