@@ -105,8 +105,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/func.sdc",
-      "flow/shift.sdc"
+      "flow/func.sdc"
     ]
   },
   "goal": {

@@ -48,3 +48,11 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and the reset is a tester-driven input"
+
+# Scan data in func mode, where the specification gives no budget: the ports are idle,
+# and half a core period keeps each chain's first and last flop near its pin.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
