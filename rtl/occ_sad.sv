@@ -68,20 +68,13 @@ module occ_sad (
     assign magnitude[lane] = signed_difference[lane][7:0] ^ {8{negative[lane]}};
   end
 
-  always_comb begin
-    negative_count = 5'd0;
-    for (int lane = 0; lane < 16; lane++) begin
-      negative_count = negative_count + 5'(negative[lane]);
-    end
-  end
-
   logic difference_valid;
   logic difference_first;
   logic difference_last;
   logic [1:0] difference_candidate;
   logic difference_clk;
   logic [15:0][7:0] difference;
-  logic [4:0] difference_negative;
+  logic [15:0] difference_negative;
 
   occ_clock_gate u_difference_gate (
     .clk       (clk),
@@ -102,7 +95,7 @@ module occ_sad (
     difference_first <= captured_step == 3'd1;
     difference_last <= captured_step == 3'd4;
     difference_candidate <= captured_candidate;
-    difference_negative <= negative_count;
+    difference_negative <= negative;
     difference <= magnitude;
   end
 
@@ -114,6 +107,14 @@ module occ_sad (
   logic [3:0][9:0] partial;
   logic [4:0] partial_negative;
   wire [3:0][9:0] quarter_sum;
+
+  // Count the negative lanes after the register, where the adder tree leaves room
+  always_comb begin
+    negative_count = 5'd0;
+    for (int lane = 0; lane < 16; lane++) begin
+      negative_count = negative_count + 5'(difference_negative[lane]);
+    end
+  end
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter
     assign quarter_sum[q] = (10'(difference[4*q]) + 10'(difference[4*q + 1]))
@@ -133,7 +134,7 @@ module occ_sad (
       partial_first <= difference_first;
       partial_last <= difference_last;
       partial_candidate <= difference_candidate;
-      partial_negative <= difference_negative;
+      partial_negative <= negative_count;
       partial <= quarter_sum;
     end
   end
