@@ -127,3 +127,4 @@ layout-picture: $(BUILD)/place.odb
 # Continuous integration
 ci: function place check-placed check-placed-fails early
 	bash scripts/xcheck.sh
+	bash scripts/xcheck.sh --demo-fault
