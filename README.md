@@ -17,7 +17,7 @@ tile-tag models. Runs and their records are in `runs/`.
 ## Targets and results
 
 Bench figures are from commit `2c89fa1`, the function checks (coverage and
-mutants) from the clone run of commit `bee7c8a` (place-03), and placement from run
+mutants) from the run on commit `0c8a8cf`, and placement from run
 place-04 on commit `2c89fa1`. A dash means not measured yet.
 
 | Target | Limit | Measured | Run |
@@ -36,8 +36,8 @@ place-04 on commit `2c89fa1`. A dash means not measured yet.
 | Outline | 1.6:1 at 54% starting utilisation | die 279.936 x 174.960 um, 1.6000:1, 54.5% planned | place-04 |
 | Static IR drop | 1.5% per rail (block's share of 3%) | - | |
 | Routing layers | signals M2 to M7, M8 and M9 left to the chip | - | |
-| Coverage | 90% of lines and branches | passed | clone run of `bee7c8a` |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors | clone run of `bee7c8a` |
+| Coverage | 90% of lines and branches | passed | function checks on `0c8a8cf` |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors | function checks on `0c8a8cf` |
 
 ## Status
 
