@@ -25,7 +25,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # The stock adder map and the generic ABC pass cost about 160 ps on wide adders at this size.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 
 # Register files stay flip-flops
 export SYNTH_MEMORY_MAX_BITS = 16384

@@ -157,7 +157,9 @@ set setup_margin 15
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The hold repair's buffer cap is raised from the default 20% of the cells: at 20% it stopped this design
+# (RSZ-0060, run cts-02), with the macros' inputs and the scan inputs between subtrees still to mend.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,4 +17,9 @@ write_abstract_lef -bloat_occupied_layers $views/yildun_occ.lef
 # Parasitics from the kit's extraction rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete -force $views/yildun_occ.spef
 write_spef $views/yildun_occ.spef
+# The extractor only warns when it finds no routed wire, so the stage checks that it wrote parasitics
+if {![file exists $views/yildun_occ.spef] || [file size $views/yildun_occ.spef] == 0} {
+  error "No parasitics were written: the database has no routed wires"
+}
