@@ -198,6 +198,8 @@ xcheck-fails:
 ci: function place check-placed check-placed-fails early xcheck xcheck-fails
 
 # Everything from a clean checkout to GDS, the sign-off command on it, then the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, outside CI.
+SIGNOFF_ARGS ?=
 signoff: gds views power-sources
-	signoff run signoff/yildun_occ.toml --out build/signoff/yildun_occ -j $(SIGNOFF_CORES)
+	signoff run signoff/yildun_occ.toml --out build/signoff/yildun_occ -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	bash scripts/own_checks.sh
