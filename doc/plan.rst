@@ -715,8 +715,12 @@ whole tree until its mean register latency at the slow corner is within
 8 ps of ``clk``'s. The flow adds one buffer and measures its delay, then adds or
 removes buffers in at most four steps.
 
-Clock nets whose loads are all clock buffers form the trunk, which is
-routed at twice the width and twice the spacing.
+Clock nets whose loads are all clock buffers form the trunk, which has a
+non-default rule. Global routing reserves twice the width and twice the
+spacing for it; detailed routing draws it at the layer's own width with
+twice the spacing, because with the doubled width nearly all of the first
+detailed iteration's rectangle-only markers on M4 and M5 lay on clock nets
+(run route-03).
 
 After the tree, the constraints are read again, so that the input and output
 delays count from the mean clock arrival at the registers of the built tree.

@@ -42,7 +42,7 @@ Hold after repair        -0.4 ps         +8.6 ps
 Cells after repair       83,539          85,498
 =======================  ==============  ==============
 
-The cell count is the detailed placer's, taps included (5,499). After
+The cell count is the detailed placer's, which leaves out the 5,499 taps and the nine macros (the database holds 91,006 instances). After
 repair the stage's check lists 25 pins whose slew exceeds the 320 ps limit
 by up to 26.7 ps, all on cells ``_0760xx_`` and ``_0761xx_``.
 

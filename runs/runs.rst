@@ -6,7 +6,8 @@ slow corner (SS, 0.63 V, 100 C) with 5% derate and 25 ps setup uncertainty.
 Up to place-04 the clocks are ideal, wires are estimated from placement,
 and hold is at the same corner. From cts-01 on the clocks are propagated,
 hold is the worse of the slow and fast (FF) corners, and wires are estimated
-from placement (cts-01) or global routes (grt-01).
+from placement (cts-01, cts-03) or global routes (grt-01, grt-02). The
+stopped runs give the figures before the stage's repair.
 
 =========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 Run        Stage         LANES   WNS (ps)     TNS (ps)      Hold (ps)    Overflow  DRC          Area
@@ -19,6 +20,11 @@ cts-01     clock tree    1       +13.7        0             -24.1        not run
 grt-01     global route  1       +9.0         0             -0.4         0         not run      83,539 cells, 55.0%
 route-01   stopped       1       not run      not run       not run      0         45,404 (DR)  83,539 cells
 route-02   stopped       1       not run      not run       not run      0         45,404 (DR)  83,539 cells
+place-05   placement     1       +23.6        0             +24.6        not run   not run      73,668 cells
+cts-02     stopped       1       -124.0       not run       -147.8       not run   not run      hold cap reached
+cts-03     clock tree    1       +13.7        0             -3.7         not run   not run      84,981 cells
+grt-02     global route  1       +8.3         0             +8.6         0         not run      85,498 cells
+route-03   stopped       1       not run      not run       not run      0         49,681 (DR)  85,498 cells
 =========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.
