@@ -25,6 +25,7 @@ cts-02     stopped       1       -124.0       not run       -147.8       not run
 cts-03     clock tree    1       +13.7        0             -3.7         not run   not run      84,981 cells
 grt-02     global route  1       +8.3         0             +8.6         0         not run      85,498 cells
 route-03   stopped       1       not run      not run       not run      0         49,681 (DR)  85,498 cells
+route-04   detailed      1       see signoff  see signoff   see signoff  0         32,312 (DR)  85,498 cells, fill
 =========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.
