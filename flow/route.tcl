@@ -7,8 +7,8 @@ if {![grt::have_routes]} {
 }
 
 # The clock trunk keeps double spacing but takes the layers' own width
-# With double width as well, 22,157 of the first iteration's 47,749 markers lay on clock nets, among them all
-# 7,400 RECTONLY markers on M4 and M5 (run route-03). The tree stage still writes the wide rule, so that global
+# With double width as well, 22,157 of the first iteration's 47,749 markers lay on clock nets, among them
+# 7,400 of the 7,574 RECTONLY markers on M4 and M5 (run route-03). The tree stage still writes the wide rule, so that global
 # routing reserves the same space; the rule is narrowed here before the wires are drawn.
 set block [ord::get_db_block]
 set trunk_rule [$block findNonDefaultRule clock_trunk]

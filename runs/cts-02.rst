@@ -1,5 +1,5 @@
 cts-02: macros' clocks on flop leaves only, stopped by the hold buffer cap
-=========================================================================
+==========================================================================
 
 This run took place-05 through the clock tree stage with one change to
 ``flow/cts.tcl``: the search for the leaf buffer that feeds each macro's

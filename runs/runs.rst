@@ -7,25 +7,28 @@ Up to place-04 the clocks are ideal, wires are estimated from placement,
 and hold is at the same corner. From cts-01 on the clocks are propagated,
 hold is the worse of the slow and fast (FF) corners, and wires are estimated
 from placement (cts-01, cts-03) or global routes (grt-01, grt-02). The
-stopped runs give the figures before the stage's repair.
+stopped runs give the figures before the stage's repair. signoff-01 gives
+extracted timing: setup at SS in func, hold the worst of both modes at
+SS, TT and FF (-50.1 ps in shift at SS; -5.0 ps in func at FF).
 
-=========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
-Run        Stage         LANES   WNS (ps)     TNS (ps)      Hold (ps)    Overflow  DRC          Area
-=========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
-place-01   placement     2       -257.3       -7,578.9      +25.2        not run   not run      82,151 cells, 52.1%
-place-02   placement     1       -321.6       -3,162.4      +24.0        not run   not run      73,809 cells
-place-03   placement     1       -76.9        -335.2        +24.5        not run   not run      73,755 cells
-place-04   placement     1       +13.5        0             +24.6        not run   not run      73,640 cells, 1.6:1
-cts-01     clock tree    1       +13.7        0             -24.1        not run   not run      82,718 cells
-grt-01     global route  1       +9.0         0             -0.4         0         not run      83,539 cells, 55.0%
-route-01   stopped       1       not run      not run       not run      0         45,404 (DR)  83,539 cells
-route-02   stopped       1       not run      not run       not run      0         45,404 (DR)  83,539 cells
-place-05   placement     1       +23.6        0             +24.6        not run   not run      73,668 cells
-cts-02     stopped       1       -124.0       not run       -147.8       not run   not run      hold cap reached
-cts-03     clock tree    1       +13.7        0             -3.7         not run   not run      84,981 cells
-grt-02     global route  1       +8.3         0             +8.6         0         not run      85,498 cells
-route-03   stopped       1       not run      not run       not run      0         49,681 (DR)  85,498 cells
-route-04   detailed      1       see signoff  see signoff   see signoff  0         32,312 (DR)  85,498 cells, fill
-=========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
+==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
+Run         Stage         LANES   WNS (ps)     TNS (ps)      Hold (ps)    Overflow  DRC          Area
+==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
+place-01    placement     2       -257.3       -7,578.9      +25.2        not run   not run      82,151 cells, 52.1%
+place-02    placement     1       -321.6       -3,162.4      +24.0        not run   not run      73,809 cells
+place-03    placement     1       -76.9        -335.2        +24.5        not run   not run      73,755 cells
+place-04    placement     1       +13.5        0             +24.6        not run   not run      73,640 cells, 1.6:1
+cts-01      clock tree    1       +13.7        0             -24.1        not run   not run      82,718 cells
+grt-01      global route  1       +9.0         0             -0.4         0         not run      83,539 cells, 55.0%
+route-01    stopped       1       not run      not run       not run      0         45,404 (DR)  83,539 cells
+route-02    stopped       1       not run      not run       not run      0         45,404 (DR)  83,539 cells
+place-05    placement     1       +23.6        0             +24.6        not run   not run      73,668 cells
+cts-02      stopped       1       -124.0       not run       -147.8       not run   not run      hold cap reached
+cts-03      clock tree    1       +13.7        0             -3.7         not run   not run      84,981 cells
+grt-02      global route  1       +8.3         0             +8.6         0         not run      85,498 cells
+route-03    stopped       1       not run      not run       not run      0         49,681 (DR)  85,498 cells
+route-04    detailed      1       see signoff  see signoff   see signoff  0         32,312 (DR)  85,498 cells, fill
+signoff-01  sign-off      1       +12.1        0             -50.1        0         835 (deck)   85,498 cells, 55.35%
+==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.

@@ -25,12 +25,21 @@ print(f"layout_picture: reading {definition}")
 layout = db.Layout()
 layout.read(definition, options)
 
-# Draw every layer and save the picture
+# Draw the routing layers M2 to M7 and the macros' obstructions, without cell frames
+# With every layer drawn, the fill cells cover the whole core and hide the wires.
+shown = ("M2", "M3", "M4", "M5", "M6", "M7", "M3.OBS", "M4.OBS")
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.load_layout(definition, options, True)
-view.max_hier()
+view.max_hier_levels = 2
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    properties.visible = properties.source.split()[0] in shown
+    view.set_layer_properties(layers, properties)
+    layers.next()
 view.zoom_fit()
-view.save_image(picture, 900, 580)
+view.save_image(picture, 1400, 900)
 print(f"layout_picture: wrote {picture}")

@@ -6,10 +6,11 @@ a three-level pyramid of motion-vector records and two luma frames over a
 pixels wide) as none, covering, uncovering or ambiguous, refines the blocks
 along label boundaries on luma, and streams the finest labels to the
 interpolator. It is a flat hard macro in ASAP7 at 1.125 GHz with nine SRAM
-macros. It is not signed off: the first routed pass and its sign-off run
-are the current work, and the open items are listed below.
+macros. It is not signed off: the first whole sign-off run of the routed block
+(signoff-01) fails on routing, DRC, LVS shorts, hold and slew, all listed in
+`signoff/pending`, and the open items are below.
 
-![Placed Yildun-OCC, run place-04](runs/place.png)
+![Routed Yildun-OCC, routing layers M2 to M7, run route-04](runs/layout.png)
 
 The documents are in `doc/`: the Yildun-OCC specification, the interface
 (ports and registers), the integration notes, the design review and the
@@ -17,31 +18,34 @@ tile-tag models. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-Bench figures are from commit `2c89fa1` (the frozen RTL), the function
-checks (coverage and mutants) from the run on commit `0c8a8cf`, placement
-from run place-04, and the clock tree and global route figures from runs
-cts-01 and grt-01 (flow of commit `9354c97`, figures scripts of `c48eecd`,
-wires estimated from global routes). A dash means not measured yet.
+Bench figures are from commit `2c89fa1` (the frozen RTL). Every other
+figure is from the whole sign-off run signoff-01 (commit `ee3162d`; runs
+place-05, cts-03, grt-02 and route-04 before it, extracted parasitics),
+unless the row names another run. A dash means not measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`bench_cycles_per_block`) | at most 27 cycles a block | 9.95 | bench `+test=workload` |
+| Sustained throughput (`bench_cycles_per_block`) | at most 27 cycles a block | 9.95 | bench `+test=workload`, signoff-01 |
 | 120 Hz, 3,840-pixel stripe | 27 cycles a block | 9.95 | as above |
 | 120 Hz, 4,096-pixel stripe | 25.8 cycles a block | 9.95 | as above |
 | Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal | bench `+test=backpressure` |
-| Setup at SS, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | +9.0 ps, TNS 0 (global route estimates, propagated clocks) | grt-01 |
+| Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | SS +12.1 ps, TT +212.8 ps, FF +282.8 ps, TNS 0 | signoff-01 |
 | Stall path, single cycle with no exception | slack at least 0 | setup +155.0 ps into, +55.8 ps out of the copies; hold +47.3 and +41.1 ps at FF; no exception touches them | grt-01, `scripts/stall_path.tcl` |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | -0.4 ps (global route estimates) | grt-01 |
-| Clock skew and insertion delay | | `clk` 74.4 ps skew, 447.1 ps mean latency at SS (52.7 and 248.5 ps at FF); `cfg_clk` within 0.1 ps of `clk` where the domains meet | grt-01, `scripts/clock_report.tcl` |
+| Hold, func, 8 ps uncertainty | slack at least 0 | SS +20.2 ps, TT +6.4 ps, FF **-5.0 ps** (10 endpoints) | signoff-01 |
+| Scan shift at 250 MHz | slack at least 0 | setup +2,006 ps or more; hold **-50.1 ps** at SS on `cfg_rst_n` into its synchronizer (-39.3 TT, -29.3 FF) | signoff-01 |
+| Clock skew and insertion delay | | `clk` 79.3 ps skew, 434.1 ps latency at SS; port register skew 29.4 ps (limit 44.4); clock slew 56.4 ps at TT (limit 60) | signoff-01 |
 | AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two | generated clock in the constraints | |
-| Scan shift at 250 MHz | slack at least 0 | met for the registers that OpenSTA times there; those behind clock gates are left to sign-off | place-04 |
-| Cells | about 49,000 planned, 98,000 ceiling | 66,819 synthesized; 83,539 after the tree and repair, with 5,499 taps beside | grt-01 |
+| Slew | 320 ps | **75 pins over at FF**, worst 335.4 ps | signoff-01 |
+| Cells | about 49,000 planned, 98,000 ceiling | 67,103 synthesized; 85,498 placed (62,181 logic cells), with 5,499 taps beside | signoff-01 |
 | SLVT share | at most 28% of cells | 5.45% | grt-01, `scripts/design_figures.tcl` |
-| Outline | 1.6:1 at 54% starting utilisation, fixed at RTL freeze | die 279.936 x 174.960 um (48,977.6 um2), 1.60000:1, 54.2% planned, 55.0% after repair | place-04, grt-01 |
-| Static IR drop | 1.5% per rail (block's share of 3%) | 0.86% estimated at the worst M8 offset (placed, 86.8 mW); sign-off figure not run | integration notes |
-| Routing layers | signals M2 to M7, M8 and M9 left to the chip | global routes on M2 to M7, no overflow | grt-01 |
-| Coverage | 90% of lines and branches | passed | function checks on `0c8a8cf` |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors | function checks on `0c8a8cf` |
+| Outline | 1.6:1 at 54% starting utilisation, fixed at RTL freeze | die 279.936 x 174.960 um (48,977.6 um2), 1.60000:1; utilisation 55.35% | signoff-01 |
+| Power | | 77.28 mW on the workload at TT (macros 52.32 mW, clock 8.11 mW, leakage 1.30 mW) | signoff-01 |
+| Static IR drop | 1.5% per rail (block's share of 3%) | VDD 1.165%, VSS 0.772%, fed at the M8 crossings | signoff-01 |
+| Routing layers | signals M2 to M7, M8 and M9 left to the chip | M2 to M7, 650,053 um; **20,649 router markers, 3,680 shorts**, 0 opens | signoff-01 |
+| DRC (kit deck) | no marker | **835 markers in 16 rules** on 101 of 504 windows | signoff-01 |
+| LVS (trace of the GDS) | every pin on its net | **1,920 shorts** | signoff-01 |
+| Coverage | 90% of lines and branches | 99.62% of lines, 99.34% of branches | signoff-01 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0%, 2 survivors | signoff-01 |
 
 ## Status
 
@@ -52,46 +56,57 @@ Closed:
 - Specification with its floorplan, power grid and clock tree, interface,
   review table and integration notes (with the chip's M8 strap pitch).
 - Full RTL at `LANES` = 1, a reference model, and a self-checking top-level
-  testbench of eleven runs, all passing. Coverage (99.6% of lines, 99.3% of
-  branches) and mutants pass.
+  testbench of eleven runs, all passing. Coverage (99.62% of lines, 99.34%
+  of branches) and mutants pass.
 - Constraints by mode, ORFS synthesis, and the own Tcl stages through
   floorplan, macro and pin placement, power grid, scan insertion,
-  placement, clock trees and global routing (grt-01: no overflow, setup
-  +9.0 ps, hold -0.4 ps on routed estimates).
+  placement, clock trees, global routing, one detailed routing iteration,
+  fill, the final database, SPEF, GDS (KLayout) and a Liberty view and SDC
+  for each corner.
+- A whole sign-off run of the routed block in modes func and shift at SS,
+  TT and FF (signoff-01): lock, design, bench, coverage, mutants, gatesim
+  on the synthesized and the final netlist, size, equiv, rtl (the pending
+  row it had is removed), structure, crossings, placement, macros, grid,
+  power, IR drop, corners, parasitics, clocks, sdc, constrained, exceptions
+  and goals pass; setup passes in both modes at every corner.
 - The stall path closes as an ordinary single-cycle path with no exception
   (`scripts/stall_path.tcl`).
 - Own checks, each seen to fail once on a bad input: scan shift through all
-  32 chains (on the placed netlist), the four-state check after each reset,
-  clock skew and latency, SLVT share and outline, and the stall path.
+  32 chains, the four-state check after each reset, clock skew and latency,
+  SLVT share and outline, and the stall path. The final stage stops when
+  extraction writes no SPEF (seen on a placed database given as routed).
 - Murphi models of the tile-tag protocol (`make model`, outside CI).
-- Gate-level simulation of every bench run on the synthesized and the
-  globally routed netlists passed (`signoff --only gatesim`, before
-  detailed routing).
 
 Open:
-- Detailed routing does not converge in a working day: its first
-  iteration took 80 to 94 minutes and left 45,404 violations (route-01,
-  route-02), and the second was on course for about 100 minutes more. The
-  route stage now stops after the first iteration and writes the router's
-  markers; that pass, fill, the GDS, the hand-off views and a whole
-  sign-off run of the routed block have not been run yet. No routed
-  timing, DRC, LVS, power or IR figure exists.
-- The `rtl` check fails on the globally routed netlist: synthesis recoded
-  the row schedule's state machine (two state bits became four), the check
-  pairs no register with the new bits, and 98 registers that depend on it
-  differ. The equivalence of the synthesized and the routed netlists and the
-  gate-level bench runs pass. The next synthesis keeps the encoding
-  (`-nofsm`).
-- Hold needed 12,217 buffers after the tree, half of them on scan inputs
+- Detailed routing is one iteration of the router's 64 (60 minutes at 12
+  threads, route-04), so the routed block keeps the router's unrepaired
+  markers: the sign-off run's routing check finds 20,649 markers and 3,680
+  shorts (no open), the deck 835 markers in 16 rules, and the LVS trace
+  1,920 shorts. The next pass runs the router's later iterations. The
+  trunk's non-default rule is narrowed to the layers' widths in the route
+  stage; global routing still reserves the wide rule.
+- Hold misses after extraction: -5.0 ps at FF in func on 10 endpoints
+  (AXI read data into the tile fill rows), and -50.1 ps at SS in shift on
+  `cfg_rst_n` into its reset synchronizer, a path that the flow constraints
+  take as a false path for hold and so never repair. Both are for an ECO
+  stage on the routed database, which does not exist yet.
+- Slew: 75 pins over 320 ps at FF, worst 335.4 ps. The global route
+  stage's own check had listed one 29-load net on a BUFx2 over the limit,
+  and no repair runs after it.
+- The macros' clocks: the leaf search counts clock gates as registers, so
+  a tile cache can hang on a leaf that feeds clock gates (all four did in
+  cts-01; in cts-03 three hang on `clkbuf_leaf_4_clk`, whose loads were not
+  examined). Taking only flop leaves
+  (cts-02) put the caches' clocks 90 ps after the register mean, and hold
+  repair stopped at its cap; the flow keeps the first search and a 30% cap.
+- Hold needed 14,461 buffers after the tree (cts-03), many on scan inputs
   where a chain crosses from one clock subtree to another. Chains are
   stitched by placement before the tree and not reordered after it.
-- The macros' clocks: the leaf search counts clock gates as registers, so
-  the four tile caches hang on a leaf of the gate tree, and the nine
-  macros' clock pins arrive between 327.7 and 497.8 ps against a register
-  mean of 447.1 ps at SS (see runs/cts-01.rst).
-- IR drop: with OpenSTA's default activity the placed analysis gave 1.58%
-  even with every M7 strap fed, because the M1 and M2 rails reach an M5
-  strap only every 5.4 um; the workload's own activity decides it.
+- `make signoff` was run in a build folder that began empty this day, with
+  its stages built by `make place` and `make route` before it in that
+  folder; it has not been run as a single command in a fresh clone. It
+  exits with the sign-off run's FAIL, so its own checks were then run by
+  `scripts/own_checks.sh` alone.
 - Mutant survivors: the refiner's update credit (`occ_refine_schedule.sv`)
   and its origin issue condition (`occ_refine_origin.sv`). No port-visible
   consequence of the first was found: in every run the credit is never
