@@ -137,7 +137,12 @@ a clean checkout through clock trees, routing and fill to the GDS and the
 hand-off views (`build/flow/views/`: DEF, netlists, LEF abstract, SPEF and a
 Liberty view and SDC for each corner), runs the sign-off command on it, and
 then the project's own checks (`scripts/own_checks.sh`), each of whose
-misses must stand in `signoff/pending`.
+misses must stand in `signoff/pending`. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. On 15 cores the stages took about 30 minutes to
+placement, 25 for the tree, 31 for global routing, 68 for the one detailed
+iteration with fill, 8 for the final database, GDS and views, and 37 for
+the sign-off run (signoff-01, `THREADS=10` and 12, `SIGNOFF_CORES=14`); the
+detailed router peaked at 33.7 GB.
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files.
