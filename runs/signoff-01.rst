@@ -114,6 +114,30 @@ Coverage                            99.62% of lines, 99.34% of branches
 Mutants                             96.7% of all, 95.0% in control
 ==================================  ==========================================
 
+Own checks
+----------
+
+``scripts/own_checks.sh`` ran after the sign-off run on the same database
+(a first attempt was stopped when a parallel make of the figure scripts
+began rebuilding the route stage after a comment edit; it was run again
+whole). From its logs in ``build/own_checks/``::
+
+  scan_shift_tb: shifting 1092 clocks through 32 chains, longest 514 flops
+  SCAN SHIFT PASS
+  scan_shift: chain 5 failed on the deliberate fault, as it must (1 chain(s) failed)
+  xcheck: 11 control outputs sampled in 1248 cycles, none unknown
+  XCHECK PASS
+  SLVT share   6.05% of standard cells (limit 28%)
+  PASS: clock trees measured
+  PASS: the stall paths are ordinary single-cycle paths with positive slack
+
+The clock report on the extracted database gives ``clk`` registers 79.3 ps
+of skew and 421.0 ps mean latency at SS (49.4 and 238.2 ps at FF), the
+macros' clock pins 313.5 to 463.5 ps at SS, and ``cfg_clk`` 434.1 ps mean
+at SS, 23.7 ps after ``clk`` where the domains meet (9.1 ps at FF). The stall
+paths have setup slack of +206.2 ps into and +61.9 ps out of the copies at
+SS and hold slack of +42.1 and +46.8 ps at FF.
+
 Not covered
 -----------
 

@@ -30,14 +30,14 @@ unless the row names another run. A dash means not measured.
 | 120 Hz, 4,096-pixel stripe | 25.8 cycles a block | 9.95 | as above |
 | Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal | bench `+test=backpressure` |
 | Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | SS +12.1 ps, TT +212.8 ps, FF +282.8 ps, TNS 0 | signoff-01 |
-| Stall path, single cycle with no exception | slack at least 0 | setup +155.0 ps into, +55.8 ps out of the copies; hold +47.3 and +41.1 ps at FF; no exception touches them | grt-01, `scripts/stall_path.tcl` |
+| Stall path, single cycle with no exception | slack at least 0 | setup +206.2 ps into, +61.9 ps out of the copies at SS; hold +42.1 and +46.8 ps at FF; no exception touches them | signoff-01's database and SPEF, `scripts/stall_path.tcl` |
 | Hold, func, 8 ps uncertainty | slack at least 0 | SS +20.2 ps, TT +6.4 ps, FF **-5.0 ps** (10 endpoints) | signoff-01 |
 | Scan shift at 250 MHz | slack at least 0 | setup +2,006 ps or more; hold **-50.1 ps** at SS on `cfg_rst_n` into its synchronizer (-39.3 TT, -29.3 FF) | signoff-01 |
-| Clock skew and insertion delay | | `clk` 79.3 ps skew, 434.1 ps latency at SS; port register skew 29.4 ps (limit 44.4); clock slew 56.4 ps at TT (limit 60) | signoff-01 |
+| Clock skew and insertion delay | | `clk` registers 79.3 ps skew, 421.0 ps mean latency at SS (49.4 and 238.2 ps at FF); macros' clock pins 313.5 to 463.5 ps at SS; `cfg_clk` mean 434.1 ps at SS, 23.7 ps after `clk` where the domains meet (9.1 ps at FF); port register skew 29.4 ps (limit 44.4); clock slew 56.4 ps at TT (limit 60) | signoff-01, `scripts/clock_report.tcl` on its database |
 | AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two | generated clock in the constraints | |
 | Slew | 320 ps | **75 pins over at FF**, worst 335.4 ps | signoff-01 |
 | Cells | about 49,000 planned, 98,000 ceiling | 67,103 synthesized; 85,498 placed (62,181 logic cells), with 5,499 taps beside | signoff-01 |
-| SLVT share | at most 28% of cells | 5.45% | grt-01, `scripts/design_figures.tcl` |
+| SLVT share | at most 28% of cells | 6.05% (5,171 of 85,498 standard cells) | signoff-01's database, `scripts/design_figures.tcl` |
 | Outline | 1.6:1 at 54% starting utilisation, fixed at RTL freeze | die 279.936 x 174.960 um (48,977.6 um2), 1.60000:1; utilisation 55.35% | signoff-01 |
 | Power | | 77.28 mW on the workload at TT (macros 52.32 mW, clock 8.11 mW, leakage 1.30 mW) | signoff-01 |
 | Static IR drop | 1.5% per rail (block's share of 3%) | VDD 1.165%, VSS 0.772%, fed at the M8 crossings | signoff-01 |
@@ -90,6 +90,12 @@ Open:
   `cfg_rst_n` into its reset synchronizer, a path that the flow constraints
   take as a false path for hold and so never repair. Both are for an ECO
   stage on the routed database, which does not exist yet.
+- `cfg_clk` is late after routing: its mean register latency at SS is
+  13.1 ps after `clk`'s (434.1 against 421.0 ps), and 23.7 ps where the
+  domains meet, while the specification (section Clock tree) has the tree
+  stage match the means within 8 ps, which it did on placement estimates
+  (0.0 ps). The paths between the domains pass setup and hold in
+  signoff-01.
 - Slew: 75 pins over 320 ps at FF, worst 335.4 ps. The global route
   stage's own check had listed one 29-load net on a BUFx2 over the limit,
   and no repair runs after it.
