@@ -73,7 +73,8 @@ Closed:
   (`scripts/stall_path.tcl`).
 - Own checks, each seen to fail once on a bad input: scan shift through all
   32 chains, the four-state check after each reset, clock skew and latency,
-  SLVT share and outline, and the stall path. The final stage stops when
+  SLVT share and outline, and the stall path. `scripts/own_checks.sh` ran
+  all eight targets on signoff-01's database: 8 run, 0 failed. The final stage stops when
   extraction writes no SPEF (seen on a placed database given as routed).
 - Murphi models of the tile-tag protocol (`make model`, outside CI).
 
