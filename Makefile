@@ -266,7 +266,7 @@ layout-picture: $(BUILD)/final.odb
 # Pictures for the run records
 # RUN names the run in a picture's title, for example make congestion-picture RUN=grt-03.
 RUN ?= $(BUILD)
-.PHONY: unit-picture congestion-picture
+.PHONY: unit-picture congestion-picture marker-density
 
 # Placement coloured by unit, from the global route's database
 unit-picture: $(BUILD)/global_route.odb
@@ -277,6 +277,12 @@ unit-picture: $(BUILD)/global_route.odb
 congestion-picture: $(BUILD)/global_route.odb
 	DATABASE=$(BUILD)/global_route.odb GRID_FILE=$(REPORTS)/congestion_picture.txt $(OPENROAD) scripts/congestion_picture.tcl
 	$(PYTHON_EXE) scripts/congestion_picture.py $(REPORTS)/congestion_picture.txt runs/congestion.png "$(RUN)"
+
+# Router markers by the cells' local utilisation, from a marker report of the router (DRC=)
+DRC ?= $(REPORTS)/route_drc.rpt
+marker-density: $(BUILD)/global_route.odb
+	DATABASE=$(BUILD)/global_route.odb CELL_FILE=$(REPORTS)/unit_picture.txt $(OPENROAD) scripts/unit_picture.tcl
+	python3 scripts/marker_density.py $(REPORTS)/unit_picture.txt $(DRC)
 
 # Four-state check after each reset, and its failure demonstration
 xcheck:

@@ -35,5 +35,11 @@ set chain_limit 800
 set scan_excluded *stage_first*
 
 # Placement
-set place_density 0.60
+# The target density bounds the cells' local utilisation, and the router's markers follow it. After route-05's
+# third iteration, 20 um squares of grt-03 whose cells filled 0.60 to 0.65 of the area free of macros held 95.5
+# markers each, those at 0.55 to 0.60 held 53.2, at 0.50 to 0.55 27.7, and below 0.50 at most 19.5
+# (scripts/marker_density.py). The placer packs the fetcher at the target while the cells fill only 37% of the
+# core left by the macros, and repair and hold buffers add about 8% after placement, so a target of 0.50 keeps
+# the fetcher's squares near 0.55 at global route.
+set place_density 0.50
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -35,6 +35,7 @@ grt-03      global route  1       +9.4         0             +9.9         0     
 handoff-01  read-back     1       not run      not run       not run      not run   not run      signoff-01's views, 28 arcs off
 route-05    detailed      1       not run      not run       not run      0         2,632 (DR)   third iteration; running
 grt-04      stopped       1       -51.1        not run       -33.8        0         not run      density 0.50, rejected
+route-06    probe         1       not run      not run       not run      0         5,893 (30%)  padding; markers follow utilisation
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.
