@@ -52,7 +52,7 @@ puts "Func repair: [llength $touched] nets changed, [unroute $touched] of them t
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+route_changed_nets $build_dir/reports/eco_drc.rpt
 if {![design_is_routed]} {
   error "Some nets are not routed"
 }

@@ -90,3 +90,38 @@ proc unroute {names} {
   }
   return $count
 }
+
+# Route the changed nets, and route again where the router finds a pin it cannot reach
+# On a routed ASAP7 block the ECO's router can stop with DRT-1231 (a pin without an access point) on a net that the
+# ECO did not touch, whose old wires hold the way to the pin. Those nets lose their wires and get global routes
+# again, and the router runs again, at most three more times; any other error stops the stage.
+proc route_changed_nets {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return }
+    set pins {}
+    # This OpenROAD's binary holds the text 'No access point for INST/PIN (MASTER).'; older releases wrote
+    # 'Pin INST/PIN does not have access point'. Either is read.
+    foreach {match pin} [regexp -all -inline {No access point for (\S+) \(} $log] { lappend pins $pin }
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] { lappend pins $pin }
+    if {$message ne "DRT-1231" || ![llength $pins] || $round > 3} {
+      error "detailed routing failed in round $round: $message"
+    }
+    global_route -start_incremental
+    set nets {}
+    foreach pin $pins {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} { error "no instance for $pin" }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on $pin" }
+      lappend nets [[$iterm getNet] getName]
+    }
+    set nets [lsort -unique $nets]
+    puts "Round $round: [llength $pins] pins without access, [unroute $nets] nets to route again"
+    global_route -end_incremental
+  }
+}

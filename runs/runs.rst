@@ -36,6 +36,9 @@ handoff-01  read-back     1       not run      not run       not run      not ru
 route-05    detailed      1       not run      not run       not run      0         2,632 (DR)   third iteration; running
 grt-04      stopped       1       -51.1        not run       -33.8        0         not run      density 0.50, rejected
 route-06    probe         1       not run      not run       not run      0         5,893 (30%)  padding; markers follow utilisation
+place-07    placement     1       not run      not run       not run      not run   not run      density 0.50
+cts-05      clock tree    1       -4.9         -21.9         +8.4         not run   not run      4,799 hold buffers
+grt-05      global route  1       +9.5         0             +2.4         0         not run      76,974 cells, 30 slew pins
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.
