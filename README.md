@@ -9,14 +9,17 @@ interpolator. It is a flat hard macro in ASAP7 at 1.125 GHz with nine SRAM
 macros. It is not signed off. The last whole sign-off run (signoff-01) was of the
 previous, larger outline and failed on routing, DRC, LVS shorts, hold and
 slew. The block has since been floorplanned again at the specification's
-outline (46,000.9 um2) and rebuilt through global routing with the chains
-restitched after the tree (runs place-06, cts-04, grt-03). Its detailed
-route to the router's own end (route-05) had brought 26,506 violations
-after the first iteration to 3,635 after the second and 2,632 after the
-third (4 hours in all) when this README was written; the ECO stages and a sign-off run of the new outline follow
-it. The open items are below.
+outline (46,000.9 um2), with the chains restitched after the tree, and
+rebuilt through global routing at a placement target density of 0.50
+(runs place-07, cts-05, grt-05), because the router's markers follow the
+cells' local utilisation (route-06). Each of the router's first three
+iterations routes every net again in about an hour on this block, so its
+detailed route to the router's own end spans working sessions: the route
+stage now keeps the router's state after each iteration and goes on from it
+(route-07, route-08). The ECO stages and a sign-off run of the new outline
+follow the route. The open items are below.
 
-![Yildun-OCC at the new outline after global routing (run grt-03): macros, cell density and pins by interface](runs/layout.png)
+![Yildun-OCC at the new outline after global routing (run grt-05): macros, cell density and pins by interface](runs/layout.png)
 
 The documents are in `doc/`: the Yildun-OCC specification, the interface
 (ports and registers), the integration notes, the design review and the
@@ -26,7 +29,8 @@ tile-tag models. Runs and their records are in `runs/`.
 
 Bench, coverage and mutant figures are from the sign-off command's
 function checks at commit `a35cfc9` (the sustained workload and the new
-refine test). Outline figures are from run place-06 (commit `1ce924e`).
+refine test). Outline figures are from run place-06 (commit `1ce924e`),
+cell counts of the new outline from grt-05 (commit `9fb8029`).
 Every other figure is from the whole sign-off run signoff-01 of the previous
 outline (commit `ee3162d`; runs place-05, cts-03, grt-02 and route-04
 before it, extracted parasitics), which is the last whole sign-off run;
@@ -46,9 +50,9 @@ measured.
 | Clock skew and insertion delay | | `clk` registers 79.3 ps skew, 421.0 ps mean latency at SS (49.4 and 238.2 ps at FF); macros' clock pins 313.5 to 463.5 ps at SS; `cfg_clk` mean 434.1 ps at SS, 23.7 ps after `clk` where the domains meet (9.1 ps at FF); port register skew 29.4 ps (limit 44.4); clock slew 56.4 ps at TT (limit 60) | signoff-01, `scripts/clock_report.tcl` on its database |
 | AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two | generated clock in the constraints | |
 | Slew | 320 ps | **75 pins over at FF**, worst 335.4 ps | signoff-01 |
-| Cells | about 49,000 planned, 98,000 ceiling | new outline: 75,208 after global routing (grt-03, 4,625 of them hold buffers), 5,362 taps beside; signoff-01: 85,498 placed (62,181 logic cells) | grt-03, signoff-01 |
+| Cells | about 49,000 planned, 98,000 ceiling | new outline: 76,974 after global routing (grt-05, 5,813 of them hold buffers), taps beside; signoff-01: 85,498 placed (62,181 logic cells) | grt-05, signoff-01 |
 | SLVT share | at most 28% of cells | 6.05% (5,171 of 85,498 standard cells) | signoff-01's database, `scripts/design_figures.tcl` |
-| Outline | die at most 46,100 um2, aspect 1.595 to 1.605, 54% starting utilisation | die 271.296 x 169.560 um (46,000.9 um2), 1.60000:1; starting utilisation 54.09%, placed 55.42% | place-06 (commit `1ce924e`) |
+| Outline | die at most 46,100 um2, aspect 1.595 to 1.605, 54% starting utilisation | die 271.296 x 169.560 um (46,000.9 um2), 1.60000:1; starting utilisation 54.09%, placed 55.42% (placement target density 0.60; 0.50 since place-07, same outline) | place-06 (commit `1ce924e`) |
 | Power | | 77.28 mW on the workload at TT (macros 52.32 mW, clock 8.11 mW, leakage 1.30 mW) | signoff-01 |
 | Static IR drop | 1.5% per rail (block's share of 3%) | VDD 1.165%, VSS 0.772%, fed at the M8 crossings | signoff-01 |
 | Routing layers | signals M2 to M7, M8 and M9 left to the chip | M2 to M7, 650,053 um; **20,649 router markers, 3,680 shorts**, 0 opens | signoff-01 |
@@ -56,7 +60,7 @@ measured.
 | LVS (trace of the GDS) | every pin on its net | **1,920 shorts** | signoff-01 |
 | Coverage | 90% of lines and branches | 99.62% of lines, 99.34% of branches | function checks, `a35cfc9` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 100%; one survivor, shown by proof to change no port (`make proof`) | function checks, `a35cfc9` |
-| CI time | about 20 minutes | 39m47s from an empty build, 23 minutes of it in global placement | `.ci/run` in a copy of the tree, 6 cores |
+| CI time | about 20 minutes | **39m47s** from an empty build, 23 minutes of it in global placement | `.ci/run` in a copy of the tree, 6 cores |
 
 ## Status
 
@@ -100,18 +104,29 @@ Closed:
 - Murphi models of the tile-tag protocol (`make model`, outside CI).
 
 Open:
-- The new outline's detailed route (route-05) runs to the router's own end
-  and had not ended when this README was written: 26,506 violations after
-  the first iteration (69.5 minutes at 11 threads), 3,635 after the second
-  (107 minutes, 36.1 GB at its peak) and 2,632 (173 shorts) after the third
-  (68.5 minutes). At that pace it does not end within one session. The ECO stages (hold in each mode's own
+- The new outline has no finished detailed route. route-05 (grt-03,
+  density 0.60) left 26,506 markers after the router's first iteration,
+  3,635 after its second and 2,632 after its third, and was lost with its
+  session after 6 hours. The markers of its third iteration follow the
+  cells' local utilisation (95.5 a 20 um square at 0.60 to 0.65, 27.7 at
+  0.50 to 0.55; route-06), so the placement target density is now 0.50
+  (grt-05: 8 squares at 0.55 or more, against 28). Padding every cell by a
+  site (route-06) and the lower density (route-07) left the first
+  iteration's markers within 5% (25,273 in 57 minutes on 13 threads). The
+  first three iterations each route every net again, about an hour each,
+  so the route spans sessions: the route stage now keeps the router's
+  state after each iteration and `RESUME=1 make route` goes on from the
+  newest (route-08, running). The ECO stages (hold in each mode's own
   constraints, slew at both corners, the `cfg_clk` delay matched again on
   extracted wires), the final database and a sign-off run follow it. The
   ECO scripts ran on route-04's routed database up to, not through, their
   detailed route (hold -5.0 ps and shift hold -45.4 ps found and repaired,
-  `cfg_clk` 23.6 ps late found and matched to 1 buffer). M2 leads every
-  class of the router's markers; a lower placement density (grt-04, 0.50)
-  made M2's demand 10% worse and was rejected.
+  `cfg_clk` 23.6 ps late found and matched to 1 buffer); the ECO's own
+  router run, and its second round where a pin has no access point
+  (DRT-1231), have not run.
+- grt-05 leaves 30 pins over the 320 ps slew limit (worst 339.6 ps) and
+  hold at +2.4 ps, short of the stage's 10 ps margin: its hold repair is
+  its last change. The ECO stage repairs slew after its hold repair.
 - From signoff-01, on the previous outline: 20,649 router markers and
   3,680 shorts (one detailed iteration), 835 DRC markers, 1,920 LVS shorts,
   hold -5.0 ps in func at FF and -50.1 ps in shift at SS, and 75 slew pins
@@ -120,8 +135,9 @@ Open:
 - `cfg_clk` was 23.7 ps late where the domains meet after routing in
   signoff-01. The tree stage now matches at those registers (2.1 ps in
   cts-04) and the ECO stage matches again after routing.
-- The row buffers' clocks arrive 60 to 65 ps after their registers (cts-04),
-  because no earlier tree net lies within reach of their pins.
+- The row buffers' clocks arrive 21 to 81 ps after their registers (cts-05;
+  60 to 65 in cts-04), because no earlier tree net lies within reach of
+  their pins; tile cache 3 is 40 ps late.
 - The clock ports carry the constraints' BUFx2 driving cell, so the two
   trees are matched with equal drivers at aligned edges. At the pins
   `cfg_clk`'s edge then comes about 55 ps before `clk`'s, which the
@@ -130,8 +146,9 @@ Open:
 - The Liberty views are nominal: the read-back in a top (handoff-01) finds
   28 port arcs more than 10 ps from the block's own derated timing.
 - CI takes about 40 minutes against the 20 aimed at; global placement alone
-  takes 21 to 23 minutes of it, mostly on one thread (timing-driven and
-  routability-driven).
+  takes 21 to 23 minutes of it, mostly on one thread. By its log's progress
+  in place-07, most of that goes to its two timing-driven passes, each a
+  repair of slew and capacitance over the whole netlist on one thread.
 - `make signoff` has not been run as one command in a fresh clone.
 - The sign-off command still lists the refiner's update credit
   (`occ_refine_schedule.sv`) as a surviving mutant; the proof that it
@@ -180,6 +197,14 @@ took about 30 minutes to placement, 25 for the tree, 31 for global routing,
 68 for the one detailed iteration with fill, 8 for the final database, GDS
 and views, and 37 for the sign-off run (signoff-01, `THREADS=10` and 12, `SIGNOFF_CORES=14`); the
 detailed router peaked at 33.7 GB.
+
+The route stage runs the detailed router to its own end, which on this block
+takes longer than a working session (route-07: about an hour for each of the
+router's first three iterations on 13 threads, 32 GB). The router writes its
+state after each iteration to `build/flow/route_snapshots/`; after an
+interruption, `RESUME=1 make route` (or `RESUME=1 make signoff`) goes on
+from the newest snapshot of the same inputs and fails if there is none. A
+resumed route is not the same, wire for wire, as one that ran through.
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files. `OUTPUT=DIR` puts the flow, the `signoff` runs of the
