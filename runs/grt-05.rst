@@ -88,3 +88,13 @@ Not covered
 No placement reports by mode were made for place-07 (``make place`` was not
 run), and the global route has no timing by mode and corner beyond the
 stage's own estimates.
+
+Pictures
+--------
+
+``runs/units.png`` and ``runs/congestion.png`` are those of this run
+(``scripts/unit_picture.tcl`` and ``scripts/congestion_picture.tcl`` with
+their Python halves, run by hand on a copy of its database while the route
+ran, with the run's name as title). ``runs/layout.png`` is
+``scripts/layout_picture.py`` on a DEF that ``write_def`` wrote from this
+run's database, since the new outline has no final database yet.
