@@ -42,7 +42,7 @@ measured.
 | Sustained throughput (`bench_cycles_per_block`) | at most 27 cycles a block | 9.56 over 42,159 cycles, three frames back to back from cold caches | bench `+test=workload` |
 | 120 Hz, 3,840-pixel stripe | 27 cycles a block | 9.56 | as above |
 | 120 Hz, 4,096-pixel stripe | 25.8 cycles a block | 9.56 | as above |
-| Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal | bench `+test=backpressure` |
+| Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal, 0 errors: 2,592 labels in 168 words, `lbl_ready` low on 4,616 cycles, a word held on 603; the same counts on the RTL and on the final netlist | signoff-01's bench and gatesim, `+test=backpressure` |
 | Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | SS +12.1 ps, TT +212.8 ps, FF +282.8 ps, TNS 0 | signoff-01 |
 | Stall path, single cycle with no exception | slack at least 0 | setup +206.2 ps into, +61.9 ps out of the copies at SS; hold +42.1 and +46.8 ps at FF; no exception touches them | signoff-01's database and SPEF, `scripts/stall_path.tcl` |
 | Hold, func, 8 ps uncertainty | slack at least 0 | SS +20.2 ps, TT +6.4 ps, FF **-5.0 ps** (10 endpoints) | signoff-01 |
