@@ -80,9 +80,11 @@ Closed:
   port by a SymbiYosys proof (`make proof`, outside CI).
 - Constraints by mode, ORFS synthesis, and the own Tcl stages through
   floorplan, macro and pin placement, power grid, scan insertion,
-  placement, clock trees, global routing, one detailed routing iteration,
-  fill, the final database, SPEF, GDS (KLayout) and a Liberty view and SDC
-  for each corner.
+  placement, clock trees, global routing, detailed routing to the router's
+  own end with its state kept after each iteration, fill, the ECO stages,
+  the final database, SPEF, GDS (KLayout) and a Liberty view and SDC for
+  each corner. signoff-01's database had one detailed routing iteration and
+  no ECO; the new outline has been through global routing (grt-05).
 - A whole sign-off run of the routed block in modes func and shift at SS,
   TT and FF (signoff-01): lock, design, bench, coverage, mutants, gatesim
   on the synthesized and the final netlist, size, equiv, rtl (the pending
