@@ -1,5 +1,5 @@
 grt-05: placement at a target density of 0.50, through global routing
-======================================================================
+=====================================================================
 
 Runs place-07, cts-05 and grt-05 are one build of commit ``9fb8029``
 (``make build/flow/global_route.odb THREADS=12``), from the floorplan on,

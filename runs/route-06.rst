@@ -1,5 +1,5 @@
 route-06: cell padding probe, and the markers against local utilisation
-========================================================================
+=======================================================================
 
 This run asked why the detailed router takes hours on this block (route-05:
 69.5 minutes for its first iteration and 4 hours for three), and whether a

@@ -1,5 +1,5 @@
 route-07: detailed routing of grt-05, stopped after the first iteration
-=====================================================================
+=======================================================================
 
 This run took grt-05 (placement target density 0.50) through the route stage
 of commit ``fb12a20`` with 13 threads and no bound on the router's

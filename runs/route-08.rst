@@ -1,0 +1,85 @@
+route-08: detailed routing of grt-05 with the router's state kept
+=================================================================
+
+This run takes grt-05 through the route stage of commit ``a3f30ca``
+(``make build/flow/route.odb THREADS=14``), with no bound on the router's
+iterations and the router's state written after each iteration to
+``build/flow/route_snapshots/``. It was still running when this record was
+written; its snapshots after the first and second iterations are kept, so
+that ``RESUME=1 make route`` goes on from the newest after an interruption.
+A clone of the tree ran CI beside it at the lowest priority for its first
+70 minutes.
+
+Report excerpts
+---------------
+
+``build/flow/logs/route.log``::
+
+  Route started from the global route
+  [INFO DRT-0199]   Number of violations = 25273.
+  [INFO DRT-0267] cpu time = 10:56:51, elapsed time = 00:50:08, memory = 29269.82 (MB), peak = 32817.16 (MB)
+  [INFO DRT-0195] Start 1st optimization iteration.
+    Completing 60% with 13058 violations.
+    elapsed time = 00:42:27, memory = 35750.67 (MB).
+    Completing 80% with 7135 violations.
+    elapsed time = 00:57:52, memory = 36281.55 (MB).
+  [INFO DRT-0199]   Number of violations = 3162.
+  Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     M7
+  CutSpcTbl            0      0      0    118      0     62      0     14      0      0
+  EOL                  0    123     27      0     32      0      1      0      1      0
+  Metal Spacing      166     54    462      0    118      0     58      0     15      2
+  Recheck             14    440    327      0     39      0      0      0      0      0
+  Short                0     71     68      2     35      1      7      0      1      0
+  eolKeepOut           0    621    137      0    125      0     18      0      3      0
+  [INFO DRT-0267] cpu time = 17:16:08, elapsed time = 01:18:02, memory = 32353.24 (MB), peak = 36816.98 (MB)
+  Total wire length = 752579 um.
+
+``scripts/marker_density.py`` on grt-05's cells and this run's marker
+report after the second iteration (``route_drc.rpt-1.rpt``)::
+
+  3162 markers, 100 squares of 20 um with a quarter or more free of macros
+  utilisation  squares  markers  markers a square
+  0.40-0.45        5      175              35.0
+  0.45-0.50       17      726              42.7
+  0.50-0.55       17     1102              64.8
+  0.55-0.60        7      517              73.9
+  0.60-0.65        1       41              41.0
+
+The same script on grt-03's cells and route-05's report after its second
+iteration gives 57.7 markers a square at 0.50 to 0.55, 67.2 at 0.55 to 0.60,
+111.7 at 0.60 to 0.65 and 96.0 at 0.65 to 0.70.
+
+=================================  ============  ============
+Figure                             route-05      route-08
+=================================  ============  ============
+Placement target density           0.60          0.50
+Threads                            11            14
+First iteration, markers           26,506        25,273
+First iteration, time              69.5 min      50.1 min
+Second iteration, markers          3,635         3,162
+Second iteration, shorts           236           185
+Second iteration, time             107.2 min     78.0 min
+Second iteration, processor time   18.7 h        17.3 h
+Peak memory                        36.1 GB       36.8 GB
+=================================  ============  ============
+
+Diagnosis
+---------
+
+The lower density took 13% off the second iteration's markers and 22% off
+its shorts, and 8% off its processor time; the rest of the shorter wall
+time is the three more threads. Squares at a given utilisation fail about as
+often as before (64.8 markers a square at 0.50 to 0.55 against 57.7): the
+lower target moved the fetcher's squares down the scale, from 0.60 to 0.70
+into 0.45 to 0.60, without making the fetcher's logic easier to route, and
+its squares in the south of the core still lead (155 markers at
+(60, 20) um). The first three iterations each route every net again, so the
+third is expected to take about an hour as well before the repair of
+markers alone begins.
+
+Not covered
+-----------
+
+The route had not ended when this record was written: its later
+iterations, its end, the ECO stages and a sign-off run of the new outline
+are to come, from the snapshots if the run is interrupted.

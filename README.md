@@ -118,7 +118,10 @@ Open:
   first three iterations each route every net again, about an hour each,
   so the route spans sessions: the route stage now keeps the router's
   state after each iteration and `RESUME=1 make route` goes on from the
-  newest (route-08, running). The ECO stages (hold in each mode's own
+  newest. route-08 (grt-05, 14 threads) left 25,273 markers after the
+  first iteration (50 minutes) and 3,162 (185 shorts) after the second (78
+  minutes), 13% fewer than route-05, and was running its third iteration
+  when this README was written. The ECO stages (hold in each mode's own
   constraints, slew at both corners, the `cfg_clk` delay matched again on
   extracted wires), the final database and a sign-off run follow it. The
   ECO scripts ran on route-04's routed database up to, not through, their
