@@ -5,8 +5,8 @@ This run takes grt-05 through the route stage of commit ``a3f30ca``
 (``make build/flow/route.odb THREADS=14``), with no bound on the router's
 iterations and the router's state written after each iteration to
 ``build/flow/route_snapshots/``. It was still running when this record was
-written; its snapshots after the first and second iterations are kept, so
-that ``RESUME=1 make route`` goes on from the newest after an interruption.
+written; its snapshots after the first three iterations are kept, so that
+``RESUME=1 make route`` goes on from the newest after an interruption.
 A clone of the tree ran CI beside it at the lowest priority for its first
 70 minutes.
 
@@ -33,6 +33,17 @@ Report excerpts
   eolKeepOut           0    621    137      0    125      0     18      0      3      0
   [INFO DRT-0267] cpu time = 17:16:08, elapsed time = 01:18:02, memory = 32353.24 (MB), peak = 36816.98 (MB)
   Total wire length = 752579 um.
+  [INFO DRT-0195] Start 2nd optimization iteration.
+  [INFO DRT-0199]   Number of violations = 1879.
+  Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6
+  CutSpcTbl            0      0      0     62      0     33      0      9      0      1
+  EOL                  0     79     15      0     13      0      0      0      0      0
+  Metal Spacing       79     29    297      0     65      0     23      0      8      0
+  Recheck              7    330    231      0     23      0      0      0      0      0
+  Short                0     36     41      0     25      0      0      0      0      0
+  eolKeepOut           0    354     58      0     61      0      0      0      0      0
+  [INFO DRT-0267] cpu time = 12:20:58, elapsed time = 00:56:15, memory = 31200.68 (MB), peak = 36816.98 (MB)
+  Total wire length = 752067 um.
 
 ``scripts/marker_density.py`` on grt-05's cells and this run's marker
 report after the second iteration (``route_drc.rpt-1.rpt``)::
@@ -60,6 +71,9 @@ Second iteration, markers          3,635         3,162
 Second iteration, shorts           236           185
 Second iteration, time             107.2 min     78.0 min
 Second iteration, processor time   18.7 h        17.3 h
+Third iteration, markers           2,632         1,879
+Third iteration, shorts            173           102
+Third iteration, time              68.5 min      56.3 min
 Peak memory                        36.1 GB       36.8 GB
 =================================  ============  ============
 
@@ -73,9 +87,9 @@ often as before (64.8 markers a square at 0.50 to 0.55 against 57.7): the
 lower target moved the fetcher's squares down the scale, from 0.60 to 0.70
 into 0.45 to 0.60, without making the fetcher's logic easier to route, and
 its squares in the south of the core still lead (155 markers at
-(60, 20) um). The first three iterations each route every net again, so the
-third is expected to take about an hour as well before the repair of
-markers alone begins.
+(60, 20) um). The third iteration, the last that routes every net again,
+left 1,879 markers (29% fewer than route-05's) and 102 shorts (41% fewer)
+in 56 minutes; the repair of markers alone follows from the fourth.
 
 Not covered
 -----------

@@ -119,9 +119,9 @@ Open:
   so the route spans sessions: the route stage now keeps the router's
   state after each iteration and `RESUME=1 make route` goes on from the
   newest. route-08 (grt-05, 14 threads) left 25,273 markers after the
-  first iteration (50 minutes) and 3,162 (185 shorts) after the second (78
-  minutes), 13% fewer than route-05, and was running its third iteration
-  when this README was written. The ECO stages (hold in each mode's own
+  first iteration (50 minutes), 3,162 (185 shorts) after the second (78
+  minutes) and 1,879 (102 shorts) after the third (56 minutes), 29% fewer
+  than route-05, and was repairing markers when this README was written. The ECO stages (hold in each mode's own
   constraints, slew at both corners, the `cfg_clk` delay matched again on
   extracted wires), the final database and a sign-off run follow it. The
   ECO scripts ran on route-04's routed database up to, not through, their
