@@ -5,7 +5,7 @@ This run takes grt-05 through the route stage of commit ``a3f30ca``
 (``make build/flow/route.odb THREADS=14``), with no bound on the router's
 iterations and the router's state written after each iteration to
 ``build/flow/route_snapshots/``. It was still running when this record was
-written; its snapshots after the first three iterations are kept, so that
+written; its snapshots after the first four iterations are kept, so that
 ``RESUME=1 make route`` goes on from the newest after an interruption.
 A clone of the tree ran CI beside it at the lowest priority for its first
 70 minutes.
@@ -44,6 +44,17 @@ Report excerpts
   eolKeepOut           0    354     58      0     61      0      0      0      0      0
   [INFO DRT-0267] cpu time = 12:20:58, elapsed time = 00:56:15, memory = 31200.68 (MB), peak = 36816.98 (MB)
   Total wire length = 752067 um.
+  [INFO DRT-0195] Start 3rd optimization iteration.
+  [INFO DRT-0199]   Number of violations = 63.
+  Viol/Layer          M1     M2     M3     M4
+  EOL                  0      2      1      0
+  Metal Spacing        2      2      8      5
+  Recheck              0      9     16      4
+  Short                0      1      1      3
+  eolKeepOut           0      6      3      0
+  [INFO DRT-0267] cpu time = 05:57:17, elapsed time = 00:28:20, memory = 30692.64 (MB), peak = 36816.98 (MB)
+  Total wire length = 752083 um.
+  [INFO DRT-0195] Start 4th guides tiles iteration.
 
 ``scripts/marker_density.py`` on grt-05's cells and this run's marker
 report after the second iteration (``route_drc.rpt-1.rpt``)::
@@ -74,6 +85,8 @@ Second iteration, processor time   18.7 h        17.3 h
 Third iteration, markers           2,632         1,879
 Third iteration, shorts            173           102
 Third iteration, time              68.5 min      56.3 min
+Fourth iteration, markers          not run       63
+Fourth iteration, time             not run       28.3 min
 Peak memory                        36.1 GB       36.8 GB
 =================================  ============  ============
 
@@ -89,7 +102,9 @@ into 0.45 to 0.60, without making the fetcher's logic easier to route, and
 its squares in the south of the core still lead (155 markers at
 (60, 20) um). The third iteration, the last that routes every net again,
 left 1,879 markers (29% fewer than route-05's) and 102 shorts (41% fewer)
-in 56 minutes; the repair of markers alone follows from the fourth.
+in 56 minutes. The fourth, the first to repair markers alone, left 63
+(5 shorts) in 28 minutes, and the router went on to its guides-tiles
+iterations.
 
 Not covered
 -----------

@@ -120,8 +120,10 @@ Open:
   state after each iteration and `RESUME=1 make route` goes on from the
   newest. route-08 (grt-05, 14 threads) left 25,273 markers after the
   first iteration (50 minutes), 3,162 (185 shorts) after the second (78
-  minutes) and 1,879 (102 shorts) after the third (56 minutes), 29% fewer
-  than route-05, and was repairing markers when this README was written. The ECO stages (hold in each mode's own
+  minutes), 1,879 (102 shorts) after the third (56 minutes), 29% fewer
+  than route-05, and 63 (5 shorts) after the fourth (28 minutes), the first
+  to repair markers alone; it was still running when this README was
+  written. The ECO stages (hold in each mode's own
   constraints, slew at both corners, the `cfg_clk` delay matched again on
   extracted wires), the final database and a sign-off run follow it. The
   ECO scripts ran on route-04's routed database up to, not through, their
