@@ -5,7 +5,7 @@ This run takes grt-05 through the route stage of commit ``a3f30ca``
 (``make build/flow/route.odb THREADS=14``), with no bound on the router's
 iterations and the router's state written after each iteration to
 ``build/flow/route_snapshots/``. It was still running when this record was
-written; its snapshots after the first four iterations are kept, so that
+written; its snapshots after each iteration are kept, so that
 ``RESUME=1 make route`` goes on from the newest after an interruption.
 A clone of the tree ran CI beside it at the lowest priority for its first
 70 minutes.
@@ -55,6 +55,19 @@ Report excerpts
   [INFO DRT-0267] cpu time = 05:57:17, elapsed time = 00:28:20, memory = 30692.64 (MB), peak = 36816.98 (MB)
   Total wire length = 752083 um.
   [INFO DRT-0195] Start 4th guides tiles iteration.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 2.
+  ... (2 after every iteration from the seventh to the thirty-eighth)
+
+``build/flow/reports/route_drc.rpt-37.rpt``::
+
+  violation type: Metal Spacing
+  	srcs: inst:u_refiner.g_cache\[2\].u_cache.u_macro net:u_refiner.g_aligner\[0\].u_aligner.even_word\[0\]
+  	bbox = (214.5460, 120.5760) - (214.5820, 120.6240) on Layer M4
+  violation type: Metal Spacing
+  	srcs: inst:u_refiner.g_cache\[3\].u_cache.u_macro net:u_refiner.g_aligner\[0\].u_aligner.odd_word\[0\]
+  	bbox = (234.5760, 120.5760) - (234.6120, 120.6240) on Layer M4
 
 ``scripts/marker_density.py`` on grt-05's cells and this run's marker
 report after the second iteration (``route_drc.rpt-1.rpt``)::
@@ -103,8 +116,16 @@ its squares in the south of the core still lead (155 markers at
 (60, 20) um). The third iteration, the last that routes every net again,
 left 1,879 markers (29% fewer than route-05's) and 102 shorts (41% fewer)
 in 56 minutes. The fourth, the first to repair markers alone, left 63
-(5 shorts) in 28 minutes, and the router went on to its guides-tiles
-iterations.
+(5 shorts) in 28 minutes. The next three left 7, 3 and 2, and from the
+seventh on every iteration (a few minutes each) left the same 2 markers.
+
+Both lie on M4 at y = 120.576 um, where each frame B tile cache meets the
+frame A cache above it: ``flow/macros.tcl`` stacks the two caches of a
+column with no gap, and the wire of the aligner's word bit 0 at the
+abutment keeps too little space to the cache. The cause is the floorplan,
+not density; the fix is a gap between the stacked caches, which moves the
+macros and so rebuilds from the macro stage. Until then the router's own
+end leaves these 2 markers, and the ECO's router meets them again.
 
 Not covered
 -----------

@@ -121,8 +121,12 @@ Open:
   newest. route-08 (grt-05, 14 threads) left 25,273 markers after the
   first iteration (50 minutes), 3,162 (185 shorts) after the second (78
   minutes), 1,879 (102 shorts) after the third (56 minutes), 29% fewer
-  than route-05, and 63 (5 shorts) after the fourth (28 minutes), the first
-  to repair markers alone; it was still running when this README was
+  than route-05, 63 (5 shorts) after the fourth (28 minutes), the first
+  to repair markers alone, and 2 from the seventh iteration on, which the
+  router did not clear in 30 more: both on M4 where the stacked tile caches
+  abut (`flow/macros.tcl` leaves no gap between a column's two caches), at
+  the aligner's word bit 0. A gap between them is the fix and rebuilds
+  from the macro stage. The route was still running when this README was
   written. The ECO stages (hold in each mode's own
   constraints, slew at both corners, the `cfg_clk` delay matched again on
   extracted wires), the final database and a sign-off run follow it. The
