@@ -5,7 +5,7 @@ This run takes grt-05 through the route stage of commit ``a3f30ca``
 (``make build/flow/route.odb THREADS=14``), with no bound on the router's
 iterations and the router's state written after each iteration to
 ``build/flow/route_snapshots/``. It was still running when this record was
-written; its snapshots after each iteration are kept, so that
+written, and ended soon after; its snapshots after each iteration are kept, so that
 ``RESUME=1 make route`` goes on from the newest after an interruption.
 A clone of the tree ran CI beside it at the lowest priority for its first
 70 minutes.
@@ -58,7 +58,13 @@ Report excerpts
   [INFO DRT-0199]   Number of violations = 7.
   [INFO DRT-0199]   Number of violations = 3.
   [INFO DRT-0199]   Number of violations = 2.
-  ... (2 after every iteration from the seventh to the thirty-eighth)
+  ... (2 after every iteration from the seventh on)
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 752091 um.
+  Total number of vias = 908577.
+  [INFO DRT-0267] cpu time = 48:31:11, elapsed time = 04:09:39, memory = 30632.37 (MB), peak = 36816.98 (MB)
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO DPL-0001] Placed 126647 filler instances.
 
 ``build/flow/reports/route_drc.rpt-37.rpt``::
 
@@ -117,19 +123,23 @@ its squares in the south of the core still lead (155 markers at
 left 1,879 markers (29% fewer than route-05's) and 102 shorts (41% fewer)
 in 56 minutes. The fourth, the first to repair markers alone, left 63
 (5 shorts) in 28 minutes. The next three left 7, 3 and 2, and from the
-seventh on every iteration (a few minutes each) left the same 2 markers.
+seventh on every iteration (under a minute each) left the same 2 markers,
+until the router ended by itself after 4 hours 10 minutes of detailed
+routing (48.5 processor hours, 36.8 GB at its peak). The stage then wrote
+``route_detailed.odb``, found no antenna violation in the platform's
+rules, filled the rows and wrote ``route.odb``, which the build cache
+keeps.
 
 Both lie on M4 at y = 120.576 um, where each frame B tile cache meets the
 frame A cache above it: ``flow/macros.tcl`` stacks the two caches of a
 column with no gap, and the wire of the aligner's word bit 0 at the
 abutment keeps too little space to the cache. The cause is the floorplan,
 not density; the fix is a gap between the stacked caches, which moves the
-macros and so rebuilds from the macro stage. Until then the router's own
-end leaves these 2 markers, and the ECO's router meets them again.
+macros and so rebuilds from the macro stage. The router's own end left
+these 2 markers, and the ECO's router would meet them again.
 
 Not covered
 -----------
 
-The route had not ended when this record was written: its later
-iterations, its end, the ECO stages and a sign-off run of the new outline
-are to come, from the snapshots if the run is interrupted.
+The routed database has not been through the ECO stages, the final stage
+or a sign-off run; its 2 markers stand.

@@ -40,7 +40,7 @@ place-07    placement     1       not run      not run       not run      not ru
 cts-05      clock tree    1       -4.9         -21.9         +8.4         not run   not run      4,799 hold buffers
 grt-05      global route  1       +9.5         0             +2.4         0         not run      76,974 cells, 30 slew pins
 route-07    stopped       1       not run      not run       not run      0         25,273 (DR)  first iteration, 57 min
-route-08    detailed      1       not run      not run       not run      0         2 (DR)       38th iteration; cache abutment
+route-08    detailed      1       not run      not run       not run      0         2 (DR)       ended, 4.2 h; cache abutment
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.

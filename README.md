@@ -126,8 +126,10 @@ Open:
   router did not clear in 30 more: both on M4 where the stacked tile caches
   abut (`flow/macros.tcl` leaves no gap between a column's two caches), at
   the aligner's word bit 0. A gap between them is the fix and rebuilds
-  from the macro stage. The route was still running when this README was
-  written. The ECO stages (hold in each mode's own
+  from the macro stage. The route ended by itself with those 2 markers
+  after 4 hours 10 minutes of detailed routing (752,091 um, 908,577 vias,
+  no antenna violation in the platform's rules), and its filled database is
+  kept in the build cache. The ECO stages (hold in each mode's own
   constraints, slew at both corners, the `cfg_clk` delay matched again on
   extracted wires), the final database and a sign-off run follow it. The
   ECO scripts ran on route-04's routed database up to, not through, their
