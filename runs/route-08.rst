@@ -4,9 +4,8 @@ route-08: detailed routing of grt-05 with the router's state kept
 This run takes grt-05 through the route stage of commit ``a3f30ca``
 (``make build/flow/route.odb THREADS=14``), with no bound on the router's
 iterations and the router's state written after each iteration to
-``build/flow/route_snapshots/``. It was still running when this record was
-written, and ended soon after; its snapshots after each iteration are kept, so that
-``RESUME=1 make route`` goes on from the newest after an interruption.
+``build/flow/route_snapshots/``. It ran to the router's own end; its
+snapshots after each iteration are kept in the build cache.
 A clone of the tree ran CI beside it at the lowest priority for its first
 70 minutes.
 
