@@ -165,6 +165,85 @@ foreach {port side} {m_axi_rdata[0] max pix_in[0] max pix_in[0] min lbl_data[0] 
   }
 }
 
+# Report the worst slack of each port group and of the paths between the clocks, in the block's own timing
+if {[string match block* $source]} {
+  set groups {
+    "AXI4 read in" {m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid}
+    "AXI4 read out" {m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready}
+    "Label stream in" {lbl_ready}
+    "Label stream out" {lbl_data* lbl_last lbl_valid}
+    "Pass-through in" {pix_in*}
+    "Pass-through out" {pix_out*}
+    "AXI4-Lite in" {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready
+      s_axil_araddr* s_axil_arvalid s_axil_rready}
+    "AXI4-Lite out" {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata*
+      s_axil_rresp* s_axil_rvalid cfg_irq}
+    "Scan in" {scan_in*}
+    "Resets" {rst_n cfg_rst_n}
+  }
+  proc worst_slack_of {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { return "no path" }
+    return [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {expr {[$path slack] * 1e12}}]]]
+  }
+  set slack_rows {}
+  foreach {group patterns} $groups {
+    set ports [get_ports $patterns]
+    set side [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+    lappend slack_rows [format "%-18s %10s %10s" $group [worst_slack_of $side $ports -path_delay max] \
+      [worst_slack_of $side $ports -path_delay min]]
+  }
+  foreach {launch capture} {clk clk clk cfg_clk cfg_clk clk cfg_clk cfg_clk} {
+    set between [list -from [all_registers -clock $launch] -to [all_registers -clock $capture]]
+    lappend slack_rows [format "%-18s %10s %10s" "$launch to $capture" [worst_slack_of {*}$between -path_delay max] \
+      [worst_slack_of {*}$between -path_delay min]]
+  }
+  # Measure each clock's mean arrival at the registers where the domains meet, as the tree stage matches them
+  proc meeting_mean {clock other} {
+    set ends {}
+    set registers {}
+    foreach {from to} [list $clock $other $other $clock] {
+      foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [$path_end pin]
+        if {$to eq $clock && [regexp {^(.*)/(D|SI)$} [get_full_name [$path_end pin]] -> register]} {
+          lappend registers $register/CLK
+        }
+      }
+    }
+    foreach start [get_fanin -to $ends -flat -startpoints_only] {
+      if {[string match */CLK [get_full_name $start]]} { lappend registers [get_full_name $start] }
+    }
+    set latencies {}
+    foreach register [lsort -unique $registers] {
+      set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $register] vertices] 0] rise]
+      if {[dict exists $found $clock]} { lappend latencies [lindex [dict get $found $clock] 1] }
+    }
+    if {![llength $latencies]} { error "no $clock registers found where the domains meet" }
+    return [list [llength $latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] * 1e12}]]
+  }
+  lassign [meeting_mean clk cfg_clk] clk_count clk_meeting
+  lassign [meeting_mean cfg_clk clk] cfg_count cfg_meeting
+  set phase [format "Where the domains meet: clk %.1f ps at %d registers, cfg_clk %.1f ps at %d, cfg_clk against clk %+.1f ps" \
+    $clk_meeting $clk_count $cfg_meeting $cfg_count [expr {$cfg_meeting - $clk_meeting}]]
+  puts $phase
+
+  file mkdir $report_dir
+  set slack_file $report_dir/port_slack_${source}_$corner.txt
+  set stream [open $slack_file w]
+  puts $stream "# Yildun-OCC worst slack at the $corner corner, flow/$constraints.sdc, in ps: port groups, then register"
+  puts $stream "# paths between the clocks"
+  puts $stream "# Mean register clock arrival: [join $insertion {, }]"
+  puts $stream "# $phase"
+  puts $stream [format "%-18s %10s %10s" "# group" setup hold]
+  foreach row $slack_rows {
+    puts $stream $row
+    puts $row
+  }
+  close $stream
+  puts "Wrote $slack_file"
+}
+
 # Write the figures for the read-back of the views
 file mkdir $report_dir
 set report_file $report_dir/port_timing_${source}_$corner.txt
