@@ -705,6 +705,19 @@ clock wires estimated on M5 and routed on M4 to M7. ``clk`` drives its
 registers and 158 clock gates (ASAP7 ICG cells), and each gate is the root
 of its own subtree. ``cfg_clk`` has no clock gate.
 
+The builder drives the root of the ``clk`` tree straight from the pin, 111
+um away. On signoff-04's database that net loaded the pin with 32 fF, so the
+specification's BUFx2 driver added 121.5 ps to ``clk`` at SS against 36.4
+ps to ``cfg_clk``, and the two trees met in phase only with those drivers.
+With ideal drivers and the edges aligned at the pins, ``cfg_clk`` reached
+the registers where the domains meet 87.1 ps after ``clk`` at SS, and hold
+from ``clk`` to ``cfg_clk`` missed by 54.1 ps. A BUFx12 beside the ``clk``
+pin therefore drives the root's net, so that both pins present a few fF and
+a driver adds about the same delay to either clock. On placement estimates
+(run cts-08) the drivers then add 36.7 ps to ``clk`` and 36.9 ps to
+``cfg_clk``, and the phase where the domains meet is 9.7 ps with the
+drivers and 9.6 ps without them.
+
 The builder cuts each gated clock's sink region into squares by area, so
 where a clock gate's registers lie on both sides of a macro, a leaf can take
 registers from both sides, or its buffer is legalised onto the macro's far
