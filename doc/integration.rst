@@ -1,15 +1,14 @@
 Yildun-OCC integration notes
 ============================
 
-``yildun_occ`` is a flat hard macro, 279.936 x 174.960 um in run
-signoff-01, with its signal pins on all four edges, its supply pins on M7
-and nothing above M7. These notes tell you what the chip must provide
+``yildun_occ`` is a flat hard macro, 271.296 x 169.560 um, with its signal
+pins on all four edges, its supply pins on M7 and nothing above M7. These notes tell you what the chip must provide
 around each instance. Ports and registers are described in the Yildun-OCC
 interface document, and the function in the Yildun-OCC specification.
 
-Each figure below names its run. Those of signoff-01 belong to that run's
-routed database and are renewed from each new routed database by the make
-targets in section Hand-off files.
+Each figure below names its run. Those of signoff-05 and handoff-03 belong
+to the routed database of release 1.0 and are renewed from each new routed
+database by the make targets in section Hand-off files.
 
 Instances
 ---------
@@ -45,12 +44,12 @@ Clocks
 ===========  =======  ===================  ======  ===================  ===========
 Pin          Edge     Offset (um)          Layer   Capacitance, SS      Frequency
 ===========  =======  ===================  ======  ===================  ===========
-``clk``      south    139.884              M5      20.7 fF              1.125 GHz
-``cfg_clk``  south    140.028              M5      6.4 fF               562.5 MHz
+``clk``      south    135.564              M5      32.0 fF              1.125 GHz
+``cfg_clk``  south    135.708              M5      6.8 fF               562.5 MHz
 ===========  =======  ===================  ======  ===================  ===========
 
 The offsets are from the block's south-west corner and the capacitances
-from the Liberty view at SS, both of run signoff-01. ``cfg_clk`` must be the
+from the Liberty view at SS, both of run signoff-05. ``cfg_clk`` must be the
 chip's synchronous divide-by-two of ``clk``. Every path between the two
 clocks is an ordinary single-cycle path, and the port budgets count from
 each clock's mean arrival at the block's registers. Your clock tree must
@@ -61,33 +60,48 @@ clock's insertion delay:
 Corner  Clock        Mean register arrival from   Clock tree path of the       Run
                      the pin (ps)                 Liberty view, min to max
 ======  ===========  ===========================  ===========================  ==========
-SS      ``clk``      331.5                        222.9 to 376.0               signoff-01
-SS      ``cfg_clk``  399.5                        385.4 to 412.7               signoff-01
-FF      ``clk``      205.3                        146.9 to 233.9               signoff-01
-FF      ``cfg_clk``  225.9                        218.2 to 233.5               signoff-01
+SS      ``clk``      393.9                        277.4 to 507.9               handoff-03
+SS      ``cfg_clk``  499.1                        486.4 to 568.8               handoff-03
+FF      ``clk``      248.0                        178.4 to 321.8               handoff-03
+FF      ``cfg_clk``  275.2                        268.8 to 290.5               handoff-03
 ======  ===========  ===========================  ===========================  ==========
 
 The mean arrival is measured with an ideal edge at the pin
 (``scripts/port_timing.tcl`` with the views' constraints). The tree path
 covers every sink, the SRAM macros' clock pins included.
 
-The block's own constraints drive each clock pin with a BUFx2 cell, and the
-sign-off run aligned the two clocks at the inputs of those drivers. They add
-89.5 ps to the mean register arrival of ``clk`` and 34.6 ps to that of
-``cfg_clk`` at SS, and 32.9 and 14.1 ps at FF, so the clock report of
-signoff-01 gives ``clk`` registers a mean latency of 421.0 ps at SS and
-238.2 ps at FF. With
-those drivers ``cfg_clk`` reached its registers 13.1 ps after ``clk`` at SS
-on average, and 23.7 ps after where the domains meet
-(``scripts/clock_report.tcl``). To keep the phase that was signed off, bring
-the ``cfg_clk`` edge to its pin 54.9 ps before the ``clk`` edge at SS and
-18.8 ps before at FF. With the edges aligned at the pins, ``cfg_clk`` would
-reach its registers 68.0 ps after ``clk`` at SS and 20.6 ps after at FF, a
-phase that the sign-off run did not time.
+The specification's constraints drive every port with a BUFx2_ASAP7_75t_R
+cell, the clock pins included, and the sign-off run aligned the two clock
+edges at the inputs of those drivers. The drivers add 121.5 ps to the mean
+register arrival of ``clk`` and 36.4 ps to that of ``cfg_clk`` at SS, and
+42.0 and 14.9 ps at FF, because the ``clk`` pin drives 32 fF of wire to the
+root of the block's tree. With those drivers the clock report of signoff-05
+gives ``clk`` registers a mean latency of 515.4 ps at SS and 290.0 ps at
+FF, and ``cfg_clk`` reaches the registers where the domains meet 1.8 ps
+after ``clk`` at SS and 19.0 ps before it at FF.
 
-Drive both pins at least as strongly as the BUFx2 of the sign-off run. The
-``clk`` pin alone presents 20.7 fF, because its net runs about 97 um to the
-root of the block's tree.
+The phase between the clocks therefore depends on what drives the pins:
+
+======  ===============================  ===============================  ======================
+Corner  ``cfg_clk`` against ``clk``      ``cfg_clk`` against ``clk``      Worst hold from ``clk``
+        where the domains meet, BUFx2    there, ideal drivers and edges   to ``cfg_clk``, ideal
+        drivers (ps)                     aligned at the pins (ps)         drivers (ps)
+======  ===============================  ===============================  ======================
+SS      +2.2                             +87.1                            -54.1
+FF      -18.6                            +8.6                             -18.5
+======  ===============================  ===============================  ======================
+
+These figures come from ``scripts/port_timing.tcl`` on the database of
+signoff-05 (run handoff-03), in the block's own constraints and in the
+views' constraints, which leave out the drivers. It counts the registers on
+the paths between the domains (413 and 352), a few more than the clock
+report (409 and 349). With ideal drivers and aligned edges the
+registers from ``clk`` to ``cfg_clk`` miss hold, so you must either drive
+both pins with the specification's BUFx2 and align the edges at the
+drivers' inputs, which is the phase that was signed off, or bring the
+``cfg_clk`` edge to its pin 84.9 ps before the ``clk`` edge at SS and 27.2
+ps before at FF. No single offset serves both corners, which is an open
+point of this release.
 
 Resets
 ------
@@ -101,6 +115,12 @@ reset trees need no timing to the block's clocks in func mode. In shift
 mode the resets bypass their synchronizers (section Scan) and are sampled
 by the test clock with the 800 ps budget of every other port.
 
+The Liberty views model each reset's bound as a setup check against the
+synchronizer's clock pin, so they add the clock's insertion delay to it.
+Read in a top, they allow the reset 344.2 ps (``rst_n``) and 472.9 ps
+(``cfg_rst_n``) more at SS than the block's own timing (run handoff-03).
+Time the resets from the bounds above, not from the views.
+
 Reset the interconnect port that serves ``m_axi_*`` with ``rst_n``, so that
 no read data is outstanding after a core reset.
 
@@ -112,22 +132,22 @@ its clock, counted from that clock's mean register arrival. The budget is
 the part of the period that your side of the path may take, with a minimum
 delay of 0 on both sides. The block meets the budgets with the slack below,
 at the worst port of each group (OpenSTA on the database and SPEF of
-signoff-01 in func mode, ``scripts/port_timing.tcl``):
+signoff-05 in func mode, ``scripts/port_timing.tcl`` in run handoff-03):
 
 ==================================  ======  ===========  ===========  ==============  =============
 Ports                               Edge    Clock        Budget (ps)  Setup slack,    Hold slack,
                                                                       SS (ps)         FF (ps)
 ==================================  ======  ===========  ===========  ==============  =============
-``m_axi_*`` inputs                  north   ``clk``      400          166.6           25.1
-``m_axi_*`` outputs                 north   ``clk``      400          233.5           44.6
-``lbl_ready``                       east    ``clk``      310          81.3            55.0
-``lbl_data``, ``lbl_last``,         east    ``clk``      310          265.9           90.6
+``m_axi_*`` inputs                  north   ``clk``      400          126.0           27.8
+``m_axi_*`` outputs                 north   ``clk``      400          253.6           28.7
+``lbl_ready``                       east    ``clk``      310          53.4            38.0
+``lbl_data``, ``lbl_last``,         east    ``clk``      310          269.9           88.4
 ``lbl_valid``
-``pix_in``                          west    ``clk``      440          163.9           16.6
-``pix_out``                         east    ``clk``      440          241.7           51.4
-``s_axil_*`` inputs                 south   ``cfg_clk``  800          262.1           9.0
-``s_axil_*`` outputs, ``cfg_irq``   south   ``cfg_clk``  800          575.3           49.0
-``scan_in`` (func mode)             south   ``clk``      444          163.5           13.2
+``pix_in``                          west    ``clk``      440          166.6           24.7
+``pix_out``                         east    ``clk``      440          232.9           35.8
+``s_axil_*`` inputs                 south   ``cfg_clk``  800          204.7           12.8
+``s_axil_*`` outputs, ``cfg_irq``   south   ``cfg_clk``  800          446.3           50.5
+``scan_in`` (func mode)             south   ``clk``      444          52.4            21.3
 ==================================  ======  ===========  ===========  ==============  =============
 
 ``scan_out`` is held at 0 in func mode, and its shift-mode budget is 800 ps
@@ -138,14 +158,13 @@ The Liberty views carry one nominal delay for each arc, because OpenSTA's
 for the shortest path. Read in a top with 5% derates, the views are up to
 34.7 ps optimistic at SS and 20.4 ps at FF on the setup and hold of the
 ``clk`` ports, scan inputs included, and up to 53.9 and 29.3 ps on the
-AXI4-Lite inputs, against the block's own timing (run handoff-02, on the
-database of signoff-04).
+AXI4-Lite inputs, against the block's own timing (run handoff-03).
 Keep that margin on every port path that you time from the views, or time
 the block flat from its netlist and SPEF. The AXI4-Lite handshake outputs
 (``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid``) have short paths beside long ones,
 and can change up to 303.1 ps (SS) and 209.0 ps (FF) sooner than their views
-say (handoff-02). For their hold, rely on the budget, which the block meets, or on flat
+say (run handoff-03). For their hold, rely on the budget, which the block meets, or on flat
 timing.
 
 AXI4 read master
@@ -179,7 +198,7 @@ reset, so it also passes data while either reset is asserted. The top level
 counts these two cycles in its latency.
 
 Bit 0 is southernmost on both edges and the bits rise northward, in the
-order of the neighbouring blocks' pins. In run signoff-01 the pins of bit k
+order of the neighbouring blocks' pins. In run signoff-05 the pins of bit k
 sit at y = 6.156 + 0.144 k um on both edges, up to 47.484 um for bit 287.
 
 Pins
@@ -196,7 +215,7 @@ Ports                                               Edge    Layer  Pins
 ``pix_in``                                          west    M4     288
 ==================================================  ======  =====  =====
 
-The counts are those of run signoff-01. Signal pins are 0.024 um wide and
+The counts are those of run signoff-05. Signal pins are 0.024 um wide and
 0.192 um deep, at the die edge. The pin
 order file (section Hand-off files) lists every signal port with its edge,
 layer, offset along the edge and bus index, edge by edge from the south-west
@@ -216,13 +235,14 @@ reached in the plane of their layer from outside the block, since the
 obstruction covers the layers above and below them: leave M4 free in front
 of the east and west pins and M5 free in front of the north and south pins.
 In the read-back top, the router found an access point for all 1,105 pins
-of an R0 instance with 9.6 um of free space around it (run handoff-01).
+of an R0 instance with 9.6 um of free space around it (run handoff-03).
 
 The block's grid has M1 and M2 rails, M5 and M6 straps and M7 straps, and
-its supply pins are the M7 straps: 25 VDD and 26 VSS straps,
-0.544 um wide, each net at a 10.8 um pitch, from y = 2.151 to 172.809 um
-(run signoff-01). The chip's M8 straps feed the block where they cross
-those M7 straps.
+its supply pins are the vertical M7 straps: 25 VDD straps at x = 7.600 to
+266.800 um and 25 VSS straps at x = 5.456 to 264.656 um, 0.544 um wide,
+each net at a 10.8 um pitch, from y = 2.151 to 167.409 um (run
+signoff-05). The chip's M8 straps feed the block where they cross those M7
+straps.
 
 Run the chip's M8 straps horizontally over the block at a pitch of at most
 21.6 um for each net, with each VSS strap halfway between two VDD straps.
@@ -236,12 +256,12 @@ and bumps. Fed at those crossings, the block drops:
 ======  ===================  ==========  ==========
 Rail    Static drop          Limit       Run
 ======  ===================  ==========  ==========
-VDD     1.165% (8.16 mV)     1.5%        signoff-01
-VSS     0.772% (5.41 mV)     1.5%        signoff-01
+VDD     0.957% (6.70 mV)     1.5%        signoff-05
+VSS     0.662% (4.63 mV)     1.5%        signoff-05
 ======  ===================  ==========  ==========
 
 The sign-off IR check runs on the routed database at the workload's power
-(77.28 mW at the typical corner in signoff-01), fed at the crossings listed
+(77.89 mW at the typical corner in run signoff-05), fed at the crossings listed
 in ``signoff/power_sources.toml``. ``scripts/power_sources.tcl`` writes that
 file from the final database for a 21.6 um pitch at the offset with the
 largest drop found on the placed database (``make power-sources``).
@@ -249,8 +269,9 @@ largest drop found on the placed database (``make power-sources``).
 The current enters at the crossings and spreads along the M7 and M5 straps
 to the cells between two rows of crossings of the same net, so the drop
 grows roughly with the square of the distance between those rows. A strip
-at the block's top or bottom edge is fed from one side only. The drop is
-largest beside and over the refiner's caches in the north-east corner. On
+at the block's top or bottom edge is fed from one side only, and the drop
+of signoff-05 is largest there, at the label map's clock buffer on the north
+edge (x = 125.1 um). On
 the placed database of run place-04, before the clock tree and routing,
 OpenROAD's ``analyze_power_grid`` gave these worst drops over eight offsets
 each:
@@ -275,10 +296,8 @@ one clock domain and at most 800 flops long, shifted at up to 250 MHz with
 ``scan_en`` and ``test_mode`` at 1 and one test clock on both clock ports.
 ``scan_out`` is 0 while ``scan_en`` is 0. ``test_mode`` bypasses the reset
 synchronizers, so the resets are driven directly from ``rst_n`` and
-``cfg_rst_n`` in test. In signoff-01, shift-mode hold from ``cfg_rst_n``
-into its synchronizer misses by 50.1 ps at SS (39.3 ps at TT, 29.3 ps at
-FF). While that miss stands, change ``cfg_rst_n`` no sooner than 50.1 ps
-after the test clock's mean edge at the block's registers.
+``cfg_rst_n`` in test. Shift mode meets hold at every corner in run signoff-05
+(+19.4 ps at SS, +11.4 ps at TT, +5.0 ps at FF), the resets included.
 
 Hand-off files
 --------------
@@ -309,6 +328,7 @@ File                                        Content                             
 ``views/yildun_occ_pin_order.txt``          pin order for the top level                 ``make pin-order``
 ``signoff/power_sources.toml``              IR feed points at the M8 crossings          ``make power-sources``
 ``reports/handoff_readback.rpt``            read-back of the views in a top             ``make handoff-readback``
+``reports/port_slack_block_*.txt``          port group slack and clock phase            ``make handoff-readback``
 ==========================================  ==========================================  ======================
 
 ``make views`` also writes the GDS and the pin order. ``make
@@ -317,9 +337,9 @@ abstract and both Liberty views into a top with one instance, checks the
 pins' edges and layers, the supply pins, the obstructions up to M7 and
 nothing above, the pin lists of the abstract and the views, and the router's
 access to every pin, and compares the views' port timing with the block's
-own at both corners. In run handoff-01 every check of the abstract and
-the pin lists passed, and the timing comparison failed on the views'
-optimism given in section Port budgets. ``make pin-order-fails`` and
+own at both corners. In run handoff-03 every check of the abstract and the pin
+lists passed, and the timing comparison failed on the views' optimism
+given in section Port budgets. ``make pin-order-fails`` and
 ``make handoff-readback-fails`` show each check failing once, on a database
 with two pass-through pins swapped and on an abstract with an obstruction on
 M8.

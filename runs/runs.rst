@@ -59,6 +59,10 @@ eco-05      ECO           1       +20.8        0             +2.7         0     
 signoff-04  sign-off      1       +20.8        0             +5.0         0         0 (deck)     SIGNOFF PASS; 77,794 cells
 handoff-02  read-back     1       not run      not run       not run      not run   not run      signoff-04's views, 28 misses
 release-01  release       1       +20.8        0             +5.0         0         0 (deck)     --release: SIGNOFF PASS
+grt-08      global route  1       +7.3         0             +7.7         0         not run      clk pin buffer; 1,231 hold buffers
+signoff-05  sign-off      1       +20.8        0             +5.0         0         0 (deck)     one make signoff; SIGNOFF PASS
+release-02  release       1       +20.8        0             +5.0         0         0 (deck)     --release on signoff-05
+handoff-03  read-back     1       not run      not run       not run      not run   not run      signoff-05's views, clock phase
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.

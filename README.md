@@ -6,18 +6,18 @@ a three-level pyramid of motion-vector records and two luma frames over a
 pixels wide) as none, covering, uncovering or ambiguous, refines the blocks
 along label boundaries on luma, and streams the finest labels to the
 interpolator. It is a flat hard macro in ASAP7 at 1.125 GHz with nine SRAM
-macros, at the specification's outline (46,000.9 um2, 1.6:1). The sign-off
-command gives SIGNOFF PASS on it (run signoff-04, and its release run
-release-01, tagged `v1.0`), and the project's own checks pass on the same
-database. That build ran from an empty build
-folder in a fresh clone; it was started at commit `c350e85` and, twice,
-started again in the same clone at later commits that changed only the
-ECO stages and records, so that its stages up to the route ran once and
-the ECO and all after it ran at commit `4743707` (see route-11 and
-eco-05). A `make signoff` that runs through as one command from an empty
-folder at one commit has not been run.
+macros, at the specification's outline (46,000.9 um2, 1.6:1). Release 1.0
+is commit `7c51cd4`, tagged `v1.0`: one `make signoff` at that commit, in a
+fresh clone with an empty build folder, gives SIGNOFF PASS and passes every
+own check (run signoff-05), and `signoff run --release` on the same build
+gives SIGNOFF PASS (release-02). The build repeated the earlier closing
+build (signoff-04) figure for figure.
 
-![Yildun-OCC as signed off (run signoff-04): macros, cell density, routing and pins by interface](runs/layout.png)
+The commits after the release add a buffer at the `clk` pin to the tree
+stage, judged up to global route (grt-08); no `make signoff` has run with
+it yet, so the figures below are those of release 1.0 without it.
+
+![Yildun-OCC as signed off (runs signoff-04 and signoff-05): macros, cell density, routing and pins by interface](runs/layout.png)
 
 The documents are in `doc/`: the Yildun-OCC specification, the interface
 (ports and registers), the integration notes, the design review and the
@@ -25,10 +25,12 @@ tile-tag models. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-Every figure below is from the sign-off run signoff-04 (the closing build
-at commit `4743707`, routed by route-11 and mended by eco-05) or from the
-project's own scripts on its final database, unless the row names another
-run. The runs before it (signoff-02, signoff-03) are in `runs/`.
+Every figure below is from the sign-off run signoff-04 (commit `4743707`,
+routed by route-11 and mended by eco-05) or from the project's own scripts
+on its final database, unless the row names another run. signoff-05, one
+`make signoff` at commit `7c51cd4`, gave the same figures, the sign-off
+report's and `runs/signoff.csv` included. The runs before them (signoff-02,
+signoff-03) are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,17 +78,24 @@ Closed:
   placement, clock trees, global routing, detailed routing to the router's
   own end, the ECO stages, fill, the final database, SPEF, GDS (KLayout)
   and a Liberty view and SDC for each corner and mode.
-- Sign-off: SIGNOFF PASS on the closing build (signoff-04), 28 checks
-  passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults,
-  record), with an empty pending list. `runs/signoff.csv` holds its
-  figures. The release run on the same database (`signoff run --release`,
-  release-01) passed 29 checks, the record check included; the release is
-  tagged `v1.0`.
+- Sign-off: SIGNOFF PASS from one `make signoff` at commit `7c51cd4` in a
+  fresh clone with an empty build folder (signoff-05, 3 hours 36 minutes
+  on 14 threads), 28 checks passed and 6 not applicable (frozen, antenna,
+  rebuilt, levels, faults, record), with an empty pending list, and the
+  own checks 10 run, 0 failed. It repeated signoff-04, the closing build
+  that had been started three times in one clone. `runs/signoff.csv`
+  holds their figures. The release run on signoff-05's build (`signoff
+  run --release`, release-02) passed 29 checks, the record check
+  included; the release is tagged `v1.0`.
 - Hand-off views from the signed-off database (`make views`, and `make
   signoff`): GDS, LEF abstract, netlists with and without supplies, SPEF,
   Liberty at SS and FF, SDC for each mode and the pin order file. The
-  abstract and Liberty were read back in a top (handoff-02): every pin is
-  reachable and nothing lies on M8 or M9.
+  abstract and Liberty were read back in a top (handoff-02, and handoff-03
+  on signoff-05's views): every pin is reachable and nothing lies on M8 or
+  M9. The integration notes give the clock pins, insertion delays and
+  phase, the port budgets with their slack, the power connection, the
+  pin order and the hand-off files, with figures from signoff-05 and
+  handoff-03.
 - The tree stage splits clock leaves whose loads lie far apart and moves
   each builder buffer beside its loads (grt-07), which brought the clock
   slew at TT from 100.1 ps (signoff-02) to 48.9 ps.
@@ -100,19 +109,36 @@ Closed:
 - Own checks, each seen to fail once on a bad input: scan shift through all
   32 chains, the four-state check after each reset, clock skew and latency,
   SLVT share and outline, the stall path and the pin order.
-  `scripts/own_checks.sh` ran all ten targets on signoff-04's database:
-  10 run, 0 failed.
+  `scripts/own_checks.sh` ran all ten targets on signoff-04's database and
+  again within signoff-05's `make signoff`: 10 run, 0 failed.
 - Murphi models of the tile-tag protocol (`make model`, outside CI).
 - The test command meets its aim of about 20 minutes: 18m14s from an empty
   clone with every step passing (ci-01).
 
 Open:
-- The closing figures come from one build that was started three times in
-  the same clone (route-11, eco-05), not from one `make signoff` that ran
-  through at one commit. No stage up to the route changed between the
-  three commits, and stamps follow content, so the same command at commit
-  `4743707` from an empty folder should repeat them; that has not been run.
-- The Liberty views are nominal: the read-back in a top (handoff-02) finds 28 port timings more than 10 ps from the block's own derated timing (up to 34.7 ps at SS on the `clk` ports, 53.9 ps on the AXI4-Lite inputs, 303.1 ps on the AXI4-Lite handshake outputs, whose short paths the views do not carry); the integration notes give the margin. Their other figures (clock latency at the pins, pin counts, port budgets) are still those of signoff-01.
+- The phase between the clocks depends on what drives the clock pins. The
+  `clk` pin drives 32 fF of wire to the root of its tree, so the
+  specification's BUFx2 driver adds 121.5 ps to `clk` at SS and 36.4 ps to
+  `cfg_clk`, and release 1.0 was signed off with the two edges aligned at
+  the inputs of those drivers. With ideal drivers and edges aligned at the
+  pins, `cfg_clk` reaches the registers where the domains meet 87.1 ps
+  after `clk` at SS and hold from `clk` to `cfg_clk` misses by 54.1 ps,
+  and by 18.5 ps at FF (handoff-03). The integration notes give the
+  offsets that keep the signed-off phase (84.9 ps at SS, 27.2 ps at FF);
+  no single offset serves both corners. The tree stage at the head of `main` buffers the
+  `clk` pin, which made the phase the same with and without the drivers on
+  placement estimates (9.7 and 9.6 ps) and cut the global route stage's
+  hold buffers from 2,562 to 1,231 (grt-08); it has not been routed or
+  signed off.
+- The Liberty views are nominal: the read-back in a top (handoff-03)
+  finds 28 port timings more than 10 ps from the block's own derated
+  timing (up to 34.7 ps at SS on the `clk` ports, 53.9 ps on the AXI4-Lite
+  inputs, 303.1 ps on the AXI4-Lite handshake outputs, whose short paths
+  the views do not carry). OpenSTA's `write_timing_model` drops the
+  derates and writes one table for an arc's earliest and latest delay.
+  The views also turn each reset's bound into a setup check against its
+  synchronizer's clock, which allows `rst_n` 344.2 ps and `cfg_rst_n`
+  472.9 ps too much at SS. The integration notes give every margin.
 - `cfg_clk` is matched to `clk` at SS only, where the domains meet (1.8 ps);
   at FF it arrives 19.0 ps before `clk` there. The specification asks for
   the match at SS, and the paths between the domains pass at every corner.
@@ -123,14 +149,14 @@ Open:
   the stage's last report on the extracted wires is what judges slew.
 - The global route stage of the closing build ended at -15.45 ps of setup
   after an unfinished repair (grt-07); the extracted wires gave +5.2 ps and
-  the ECO +20.8 ps. The cause was not read, nor why that stage inserted
-  2,562 hold buffers against grt-06's 933.
+  the ECO +20.8 ps. Its hold repair started at -60.3 ps after the setup
+  repair, against -35.3 ps before it, and most of the logged endpoints of
+  its 2,562 hold buffers were the work list's block bank and the frame
+  configuration registers; why grt-06 needed only 933 was not read. With
+  the `clk` pin buffer (grt-08) the same stage ends at +7.26 ps with 1,231.
 - The macros' clocks: the row buffers arrive after their registers (cts-07:
   30 to 35 ps at SS on placement estimates), because no earlier tree net
   lies within reach of their pins.
-- The clock ports carry the constraints' BUFx2 driving cell, so the two
-  trees are matched with equal drivers at aligned edges; the integration
-  notes tell the chip.
 - The sign-off command still lists the refiner's update credit
   (`occ_refine_schedule.sv`) as a surviving mutant; the proof that it
   changes no port runs outside CI and the sign-off command.
@@ -174,11 +200,12 @@ then the project's own checks (`scripts/own_checks.sh`), each of whose
 misses must stand in `signoff/pending`. The own checks run even when the
 sign-off run fails, and `make signoff` fails when either of them fails.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On 15 cores with
-`THREADS=14` and `SIGNOFF_CORES=14` (the closing build, route-11 to
-signoff-04) the stages took about 15 minutes to placement, 8 for the tree,
-30 for global routing, 1 hour 44 minutes for detailed routing, 7 for the
-ECO, 8 for the final database, GDS and views, 13 for the sign-off run and
-10 for the own checks; the detailed router peaked at 36.5 GB.
+`THREADS=14` and `SIGNOFF_CORES=14` the whole command took 3 hours 36
+minutes (signoff-05): 13 minutes to placement, 8 for the tree, 34 for
+global routing, 2 hours 2 minutes for detailed routing and extraction
+(1 hour 44 minutes in route-11, with the machine to itself), 9 for the ECO,
+5 for the final database, GDS and views, 15 for the sign-off run and 10 for
+the own checks. The detailed router peaked at 37.1 GB.
 
 The route stage runs the detailed router to its own end (route-11: 1 hour
 42 minutes, 7 iterations, on 14 threads). The router writes its
