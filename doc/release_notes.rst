@@ -1,0 +1,54 @@
+Yildun-OCC release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``7c51cd4``, tagged ``v1.0``. It is signed off:
+
+==========================================================  ==================  ==========
+Run                                                         Verdict             Record
+==========================================================  ==================  ==========
+``make signoff`` in a fresh clone, empty build folder       SIGNOFF PASS, 28    signoff-05
+                                                            checks; own checks
+                                                            10 run, 0 failed
+``signoff run signoff/yildun_occ.toml --release``           SIGNOFF PASS, 29    release-02
+on the same build                                           checks
+Read-back of the views in a top                             28 port timing      handoff-03
+                                                            misses, listed
+==========================================================  ==================  ==========
+
+The block meets setup at SS by 20.8 ps and hold at FF by 5.0 ps in both
+modes, with 0 router markers, 0 DRC markers in the judged rules, no LVS
+short or open, 0.957% of static drop on VDD and 77.89 mW on the workload
+at TT. The workload runs at 9.56 cycles a block against 27. The README
+gives every target with its figure.
+
+You receive the hand-off files that the integration notes list (section
+Hand-off files), built by ``make signoff`` or ``make views`` from this
+commit: GDS, LEF abstract, netlists with and without supplies, SPEF,
+Liberty at SS and FF, SDC for func and shift mode, and the pin order.
+
+Known limitations:
+
+- The clock phase was signed off with the specification's BUFx2 driving
+  both clock pins and the edges aligned at the drivers' inputs. With ideal
+  drivers and edges aligned at the pins, hold from ``clk`` to ``cfg_clk``
+  misses by 54.1 ps at SS. The integration notes, section Clocks, give the
+  offsets that keep the signed-off phase.
+- The Liberty views are nominal and carry one delay for each arc, so they
+  are up to 34.7 ps optimistic on the ``clk`` ports, 53.9 ps on the
+  AXI4-Lite inputs and 303.1 ps on the earliest change of the AXI4-Lite
+  handshake outputs, and they allow the resets their synchronizers' clock
+  latency on top of the block's bound. Keep the margins of the integration
+  notes, or time the block flat from its netlist and SPEF.
+- ``cfg_clk`` is matched to ``clk`` at SS (1.8 ps where the domains meet)
+  and arrives 19.0 ps before it at FF.
+
+After release 1.0
+-----------------
+
+The tree stage on ``main`` buffers the ``clk`` pin, so that both clock
+pins present a small load and the phase no longer depends on their
+drivers (run grt-08, judged at global route). No ``make signoff`` has run
+with it, and release 1.0 does not contain it.

@@ -20,8 +20,8 @@ it yet, so the figures below are those of release 1.0 without it.
 ![Yildun-OCC as signed off (runs signoff-04 and signoff-05): macros, cell density, routing and pins by interface](runs/layout.png)
 
 The documents are in `doc/`: the Yildun-OCC specification, the interface
-(ports and registers), the integration notes, the design review and the
-tile-tag models. Runs and their records are in `runs/`.
+(ports and registers), the integration notes, the release notes, the
+design review and the tile-tag models. Runs and their records are in `runs/`.
 
 ## Targets and results
 
