@@ -67,16 +67,17 @@ proc meeting_latency {} {
   return [list $clk_mean $cfg_mean]
 }
 
-# Add or take off delay buffers at the cfg_clk pin
-# The newest buffer stands next to the pin and drives the one before it. The caller legalises them.
+# Add or take off delay buffers after the cfg_clk pin buffer
+# The newest buffer stands next to the pin buffer and drives the one before it. The caller legalises them.
 set delay_count 0
 proc delay_cfg_clk {count} {
   global delay_count
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   while {[$block findInst "clkbuf_cfg_delay_[expr {$delay_count + 1}]"] ne "NULL"} { incr delay_count }
-  set port_net [$block findNet cfg_clk]
-  lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found x y
+  set port_net [$block findNet cfgpin_net]
+  if {$port_net eq "NULL"} { error "no cfg_clk pin buffer" }
+  lassign [[$block findBTerm cfg_clk] getFirstPinLocation] found x y
   for {set i 0} {$i < $count} {incr i} {
     incr delay_count
     set loads [lmap load [$port_net getITerms] {set load}]

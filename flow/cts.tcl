@@ -122,27 +122,30 @@ foreach entry [lsort -integer -index 1 $builder_buffers] {
 puts [format "Moved %d of %d clock buffers beside their loads, %.0f um in all" $moved [llength $builder_buffers] \
   $moved_distance]
 
-# Buffer the clk pin beside it
+# Buffer each clock pin beside it
 # The builder drives the tree's root straight from the pin, 111 um away. On signoff-04's database that net loaded
 # the pin with 32 fF, so the specification's BUFx2 driver added 121.5 ps at SS to clk and 36.4 ps to cfg_clk,
 # and the two trees met in phase only with those drivers. Edges aligned at the pins by a chip's stronger driver
-# put cfg_clk 85 ps late where the domains meet, and hold from clk missed by 54 ps. With a buffer at the pin, the
-# driver sees about the same small load on both clock pins.
-set port_net [[$block findBTerm clk] getNet]
-set root_loads [$port_net getITerms]
-set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkpin_buffer]
-set pin_net [odb::dbNet_create $block clkpin_net]
-$pin_net setSigType CLOCK
-foreach load $root_loads {
-  $load disconnect
-  $load connect $pin_net
+# put cfg_clk 85 ps late where the domains meet, and hold from clk missed by 54 ps. The same buffer at each clock
+# pin gives any driver the same load on both pins, so that it adds the same delay to both clocks; the cfg_clk
+# delay buffers follow its pin buffer.
+foreach {port buffer_name net_name} {clk clkpin_buffer clkpin_net cfg_clk cfgpin_buffer cfgpin_net} {
+  set port_net [[$block findBTerm $port] getNet]
+  set root_loads [$port_net getITerms]
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $buffer_name]
+  set pin_net [odb::dbNet_create $block $net_name]
+  $pin_net setSigType CLOCK
+  foreach load $root_loads {
+    $load disconnect
+    $load connect $pin_net
+  }
+  [$pin_buffer findITerm A] connect $port_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+  $pin_buffer setLocation $pin_x [expr {$pin_y + 2000}]
+  $pin_buffer setPlacementStatus PLACED
+  puts "Buffered the $port pin for [llength $root_loads] loads"
 }
-[$pin_buffer findITerm A] connect $port_net
-[$pin_buffer findITerm Y] connect $pin_net
-lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
-$pin_buffer setLocation $pin_x [expr {$pin_y + 2000}]
-$pin_buffer setPlacementStatus PLACED
-puts "Buffered the clk pin for [llength $root_loads] loads"
 
 detailed_placement
 set_propagated_clock [all_clocks]
