@@ -34,7 +34,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/final.gds $(BUILD)/views/yildun_occ_slow.lib $(BUILD)/views/yildun_occ_fast.lib \
+views: $(BUILD)/final.gds $(BUILD)/views/yildun_occ_slow_late.lib $(BUILD)/views/yildun_occ_fast_late.lib \
 	$(BUILD)/views/yildun_occ_func.sdc $(BUILD)/views/yildun_occ_shift.sdc $(BUILD)/views/yildun_occ_pin_order.txt
 pin-order: $(BUILD)/views/yildun_occ_pin_order.txt
 
@@ -103,8 +103,20 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.sh
 	bash scripts/stream_gds.sh $(BUILD) 2>&1 | tee $(LOGS)/stream_gds.log
 
 # Timing views, one corner a session
-$(BUILD)/views/yildun_occ_%.lib: $(BUILD)/final.odb flow/views.tcl flow/views.sdc flow/func.sdc flow/yildun_occ.sdc
+# Each corner's OpenSTA model, moved to the block's own late and early timing
+VIEW_MODEL = $(BUILD)/views/model
+$(BUILD)/views/yildun_occ_%_late.lib $(BUILD)/views/yildun_occ_%_early.lib: $(BUILD)/final.odb flow/views.tcl \
+		flow/views.sdc flow/func.sdc flow/yildun_occ.sdc scripts/port_timing.tcl flow/views_fit.py
+	@mkdir -p $(VIEW_MODEL)
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	SOURCE=block CONSTRAINTS=views CORNER=$* REPORT_DIR=$(VIEW_MODEL) ARCS_FILE=$(VIEW_MODEL)/arcs_block_$*.txt \
+	  $(OPENROAD) scripts/port_timing.tcl 2>&1 | tee $(LOGS)/views_block_$*.log
+	SOURCE=views LIBERTY=$(VIEW_MODEL)/yildun_occ_$*.lib BLOCK_FIGURES=$(VIEW_MODEL)/port_timing_block_views_$*.txt \
+	  CORNER=$* REPORT_DIR=$(VIEW_MODEL) ARCS_FILE=$(VIEW_MODEL)/arcs_model_$*.txt \
+	  $(OPENROAD) scripts/port_timing.tcl 2>&1 | tee $(LOGS)/views_model_$*.log
+	python3 flow/views_fit.py $(VIEW_MODEL)/yildun_occ_$*.lib $(VIEW_MODEL)/arcs_block_$*.txt \
+	  $(VIEW_MODEL)/arcs_model_$*.txt $(BUILD)/views/yildun_occ_$*_late.lib $(BUILD)/views/yildun_occ_$*_early.lib \
+	  2>&1 | tee $(LOGS)/views_fit_$*.log
 
 # Constraints of each mode, written with both corners read
 $(BUILD)/views/yildun_occ_%.sdc: $(BUILD)/final.odb flow/views.tcl flow/%.sdc flow/yildun_occ.sdc
@@ -129,7 +141,7 @@ pin-order-fails: $(BUILD)/final.odb
 	grep -q "pix_in\[1\] at y .* is not north of bit 0" $(BUILD)/bad/pin_order.log
 
 # Read-back of the hand-off views in a top, and their port timing against the block's own, outside CI
-handoff-readback: $(BUILD)/views/yildun_occ_slow.lib $(BUILD)/views/yildun_occ_fast.lib
+handoff-readback: $(BUILD)/views/yildun_occ_slow_late.lib $(BUILD)/views/yildun_occ_fast_late.lib
 	@mkdir -p $(REPORTS)
 	for corner in slow fast; do \
 	  for constraints in func views; do \
@@ -141,13 +153,27 @@ handoff-readback: $(BUILD)/views/yildun_occ_slow.lib $(BUILD)/views/yildun_occ_f
 	done
 	REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/handoff_readback.tcl 2>&1 | tee $(LOGS)/handoff_readback.log
 
-# Show that the read-back fails on an abstract with an obstruction on M8
-handoff-readback-fails: $(BUILD)/views/yildun_occ_slow.lib $(BUILD)/views/yildun_occ_fast.lib
-	@mkdir -p $(BUILD)/bad
+# Show that the read-back fails on an abstract with an obstruction on M8, and on a slow late view that puts
+# lbl_valid 20 ps earlier than the block
+handoff-readback-fails: handoff-readback
+	@mkdir -p $(BUILD)/bad/views
 	sed 's/^  OBS$$/  OBS\n    LAYER M8 ;\n      RECT 0 0 10 10 ;/' $(BUILD)/views/yildun_occ.lef > $(BUILD)/bad/yildun_occ_m8.lef
 	! LEF=$(BUILD)/bad/yildun_occ_m8.lef REPORT_DIR=$(BUILD)/bad $(OPENROAD) scripts/handoff_readback.tcl \
 	  2>&1 | tee $(BUILD)/bad/handoff_readback.log
 	grep -q "obstructs M8" $(BUILD)/bad/handoff_readback.log
+	cp $(BUILD)/views/yildun_occ.lef $(BUILD)/views/yildun_occ_*_late.lib $(BUILD)/views/yildun_occ_*_early.lib \
+	  $(BUILD)/bad/views/
+	python3 flow/views_fit.py $(VIEW_MODEL)/yildun_occ_slow.lib $(VIEW_MODEL)/arcs_block_slow.txt \
+	  $(VIEW_MODEL)/arcs_model_slow.txt $(BUILD)/bad/views/yildun_occ_slow_late.lib \
+	  $(BUILD)/bad/views/yildun_occ_slow_early.lib --bias lbl_valid=-20
+	cp $(REPORTS)/port_timing_block_*.txt $(BUILD)/bad/
+	for corner in slow fast; do \
+	  SOURCE=views VIEWS=$(BUILD)/bad/views CORNER=$$corner REPORT_DIR=$(BUILD)/bad $(OPENROAD) scripts/port_timing.tcl \
+	    2>&1 | tee $(BUILD)/bad/port_timing_views_$$corner.log || exit 1; \
+	done
+	! VIEWS=$(BUILD)/bad/views REPORT_DIR=$(BUILD)/bad $(OPENROAD) scripts/handoff_readback.tcl \
+	  2>&1 | tee $(BUILD)/bad/handoff_readback_timing.log
+	grep -q "optimistic at lbl_valid" $(BUILD)/bad/handoff_readback_timing.log
 
 # Placed timing by mode: the flow's own constraints, then each sign-off mode
 # flow/report.tcl reads place.odb from its BUILD folder, so the global placement is reported from a folder of

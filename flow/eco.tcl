@@ -33,9 +33,11 @@ swap_clock_flavors_for_port_skew 36 5
 find_meeting_registers
 lassign [meeting_latency] clk_mean cfg_mean
 puts [format "Where the domains meet: clk %.1f ps, cfg_clk %.1f ps" [expr {$clk_mean * 1e12}] [expr {$cfg_mean * 1e12}]]
+# The pin buffer comes last, as the only step that can speed up a chain of SLVT buffers
 set delay_buffers [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[string match clkbuf_cfg_delay_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
+lappend delay_buffers cfgpin_buffer
 set flavors {SL L R}
 set steps 0
 while {abs($clk_mean - $cfg_mean) > 2e-12} {

@@ -33,8 +33,9 @@ set ::clock_tree_built 1
 if {[info exists ::env(CORNER)]} {
   read_sdc $flow_dir/views.sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name yildun_occ_$corner $views/yildun_occ_$corner.lib
-  puts "Wrote $views/yildun_occ_$corner.lib"
+  file mkdir $views/model
+  write_timing_model -library_name yildun_occ_$corner $views/model/yildun_occ_$corner.lib
+  puts "Wrote $views/model/yildun_occ_$corner.lib"
 } else {
   read_sdc $flow_dir/$mode.sdc
   set_propagated_clock [all_clocks]

@@ -36,21 +36,25 @@ proc finish {} {
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set corners {slow fast}
-set inputs [concat [list $tech_lef $cell_lef $lef tests/cases/handoff_top.v] \
-  [lmap corner $corners {expr {"$views/yildun_occ_$corner.lib"}}]]
+set libraries {}
+foreach corner $corners {
+  foreach view {late early} { lappend libraries $views/yildun_occ_${corner}_$view.lib }
+}
+set inputs [concat [list $tech_lef $cell_lef $lef tests/cases/handoff_top.v] $libraries]
 foreach file $inputs {
   if {![file readable $file]} { miss "$file cannot be read" }
 }
 if {$misses} { finish }
 
 # Read the kit's technology, the block's abstract and both timing views in a top with one instance
-report "Reading $lef and the Liberty views of $views"
+report "Reading $lef and the late and early Liberty views of $views"
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $lef
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/yildun_occ_$corner.lib
+  read_liberty -corner $corner -max $views/yildun_occ_${corner}_late.lib
+  read_liberty -corner $corner -min $views/yildun_occ_${corner}_early.lib
 }
 read_verilog tests/cases/handoff_top.v
 link_design handoff_top
@@ -161,10 +165,10 @@ foreach mterm [$master getMTerms] {
 }
 
 # Check that the abstract and the timing views have the same pins, in the same directions
-foreach corner $corners {
+foreach library [lmap file $libraries {file rootname [file tail $file]}] {
   # A bus is listed beside its bits, and only the bits are pins
   set library_pins {}
-  foreach port [get_lib_pins yildun_occ_$corner/yildun_occ/*] {
+  foreach port [get_lib_pins $library/yildun_occ/*] {
     dict set library_pins [get_name $port] [get_property $port direction]
   }
   foreach name [dict keys $library_pins] {
@@ -173,16 +177,16 @@ foreach corner $corners {
   foreach name $signal_pins {
     set mterm [$master findMTerm $name]
     if {![dict exists $library_pins $name]} {
-      miss "pin $name of the abstract is not in the $corner view"
+      miss "pin $name of the abstract is not in $library"
     } elseif {[dict get $library_pins $name] ne [string tolower [$mterm getIoType]]} {
-      miss "pin $name is [string tolower [$mterm getIoType]] in the abstract and [dict get $library_pins $name] in the $corner view"
+      miss "pin $name is [string tolower [$mterm getIoType]] in the abstract and [dict get $library_pins $name] in $library"
     }
   }
   foreach name [dict keys $library_pins] {
-    if {$name ni $signal_pins && $name ni $supply_pins} { miss "pin $name of the $corner view is not in the abstract" }
+    if {$name ni $signal_pins && $name ni $supply_pins} { miss "pin $name of $library is not in the abstract" }
   }
 }
-report "[llength $signal_pins] signal pins in the abstract and both timing views"
+report "[llength $signal_pins] signal pins in the abstract and the [llength $libraries] timing views"
 
 # Place the instance on the track grid of a top and find the router's access to every pin
 # The top's own ports are placed too, because the router stops on a port without a shape.
@@ -222,6 +226,9 @@ if {[llength $unreached]} {
 # Compare the views' port timing with the block's own, corner by corner
 # The block is timed twice: in func mode as signed off, and with the view's constraints, which leave out the
 # driving cell of every input. The first difference is the drivers' share, the second the view's own error.
+# A view may differ from the block only on the safe side, and there by no more than the rounding of the views'
+# tables and of the figures (0.1 ps), with a margin: a larger difference means that the view no longer follows
+# the block.
 proc read_timing {file} {
   set figures {}
   set stream [open $file]
@@ -236,8 +243,6 @@ proc read_timing {file} {
 }
 
 # Port groups by interface
-# The resets are bounded inside the block by set_max_delay, which the views do not carry, so their figures are
-# listed and not judged.
 set groups {
   "AXI4 read in" {m_axi_arready m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid}
   "AXI4 read out" {m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready}
@@ -252,7 +257,6 @@ set groups {
   "Scan in" {scan_in*}
   "Resets" {rst_n cfg_rst_n}
 }
-set unjudged {Resets}
 
 # The figure's name, and the sign that makes a difference optimistic: a view that puts an output earlier than the
 # block, or lets an input arrive later (setup) or sooner (hold), hides a miss at the chip.
@@ -261,14 +265,15 @@ set figure_names {
   required_max "setup, latest" required_min "hold, earliest"
 }
 set optimistic_sign {arrival_max -1 arrival_min 1 required_max 1 required_min -1}
-set tolerance [expr {[info exists ::env(TOLERANCE_PS)] ? $::env(TOLERANCE_PS) : 10.0}]
+set tolerance 1.0
 
 report ""
 report "Port timing in ps from the clock edge at its source, the worst port of each group: the block as signed off"
-report "(func), the block without its port drivers (undriven) and the views in the top with 5% derates. Drivers is"
-report "the drivers' largest share, and Optimism the views' largest optimistic error against the undriven block."
-report [format "%-17s %-16s %-6s %5s %8s %9s %8s %8s %9s  %s" Group Figure Corner Ports Func Undriven Views \
-  Drivers Optimism "Most optimistic at"]
+report "(func), the block without its port drivers (undriven) and the views in a top whose 5% derates leave out the"
+report "block. Drivers is the drivers' largest share, and Error the views' largest difference from the undriven block,"
+report "positive where the views are optimistic."
+report [format "%-17s %-16s %-6s %5s %8s %9s %8s %8s %8s  %s" Group Figure Corner Ports Func Undriven Views \
+  Drivers Error "Largest error at"]
 foreach corner $corners {
   set files [lmap source {block_func block_views views} {expr {"$report_dir/port_timing_${source}_$corner.txt"}}]
   set unread [lmap file $files {expr {[file readable $file] ? [continue] : $file}}]
@@ -301,6 +306,8 @@ foreach corner $corners {
       set drivers 0.0
       set optimism ""
       set optimistic_port -
+      set pessimism ""
+      set pessimistic_port -
       set compared 0
       set missing {}
       foreach port $ports {
@@ -324,24 +331,32 @@ foreach corner $corners {
           set optimism $error
           set optimistic_port $port
         }
+        if {$pessimism eq "" || -$error > $pessimism} {
+          set pessimism [expr {-$error}]
+          set pessimistic_port $port
+        }
         incr compared
       }
       if {[llength $missing]} {
         miss "[llength $missing] ports of the group $group have no [dict get $figure_names $key] figure in every timing at $corner, such as [lindex $missing 0]"
       }
       if {!$compared} {
-        report [format "%-17s %-16s %-6s %5d %8s %9s %8s %8s %9s" $group [dict get $figure_names $key] $corner 0 - - - - -]
+        report [format "%-17s %-16s %-6s %5d %8s %9s %8s %8s %8s" $group [dict get $figure_names $key] $corner 0 - - - - -]
         continue
       }
-      report [format "%-17s %-16s %-6s %5d %8.1f %9.1f %8.1f %8.1f %9.1f  %s" $group [dict get $figure_names $key] \
-        $corner $compared {*}$worst $drivers $optimism $optimistic_port]
-      if {$optimism > $tolerance && $group ni $unjudged} {
-        miss [format "%s, %s at %s: the views are %.1f ps optimistic at %s (tolerance %.1f ps)" $group \
-          [dict get $figure_names $key] $corner $optimism $optimistic_port $tolerance]
+      set largest [expr {$optimism >= $pessimism ? [list $optimism $optimistic_port] : [list -$pessimism $pessimistic_port]}]
+      report [format "%-17s %-16s %-6s %5d %8.1f %9.1f %8.1f %8.1f %8.1f  %s" $group [dict get $figure_names $key] \
+        $corner $compared {*}$worst $drivers {*}$largest]
+      if {$optimism > 0} {
+        miss [format "%s, %s at %s: the views are %.1f ps optimistic at %s" $group \
+          [dict get $figure_names $key] $corner $optimism $optimistic_port]
+      }
+      if {$pessimism > $tolerance} {
+        miss [format "%s, %s at %s: the views are %.1f ps pessimistic at %s (tolerance %.1f ps)" $group \
+          [dict get $figure_names $key] $corner $pessimism $pessimistic_port $tolerance]
       }
     }
   }
 }
-report "Not judged: [join $unjudged {, }], which the block bounds by set_max_delay and the views do not"
 
 finish

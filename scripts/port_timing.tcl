@@ -10,9 +10,13 @@ set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$b
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build_dir/views"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
 set spef $views/yildun_occ.spef
-set liberty $views/yildun_occ_$corner.lib
 set lef $views/yildun_occ.lef
-set inputs [dict get [dict create block [list $database $spef] views [list $liberty $lef]] $source]
+if {[info exists ::env(LIBERTY)]} {
+  set libraries [list $::env(LIBERTY)]
+} else {
+  set libraries [list $views/yildun_occ_${corner}_late.lib $views/yildun_occ_${corner}_early.lib]
+}
+set inputs [dict get [dict create block [list $database $spef] views [list {*}$libraries $lef]] $source]
 foreach file $inputs {
   if {![file readable $file]} {
     puts "FAIL: $file cannot be read"
@@ -51,10 +55,16 @@ if {$source eq "block"} {
   }
 } else {
   # Read the views in a top with one instance, each block pin on a top port
-  puts "Reading $lef and $liberty in a top"
+  # A late and an early view are read for max and min delays, a single view for both
+  puts "Reading $lef and [join $libraries { and }] in a top"
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   read_lef $lef
-  read_liberty $liberty
+  if {[llength $libraries] == 2} {
+    read_liberty -max [lindex $libraries 0]
+    read_liberty -min [lindex $libraries 1]
+  } else {
+    read_liberty [lindex $libraries 0]
+  }
   read_verilog tests/cases/handoff_top.v
   link_design handoff_top
 
@@ -83,10 +93,12 @@ if {$source eq "block"} {
   set_clock_uncertainty -hold 8 [all_clocks]
   set_load 5 [all_outputs]
 
-  # Derate the block's arcs as the chip derates its own cells
+  # Derate the chip's own cells, and not the block, whose views carry its derates
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  set block_file $report_dir/port_timing_block_func_$corner.txt
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_occ]
+  set_timing_derate -cell_delay -late 1.0 [get_cells u_occ]
+  set block_file [expr {[info exists ::env(BLOCK_FIGURES)] ? $::env(BLOCK_FIGURES) : "$report_dir/port_timing_block_func_$corner.txt"}]
   if {![file readable $block_file]} {
     puts "FAIL: $block_file cannot be read; run the block's port timing first"
     exit 1
@@ -110,6 +122,7 @@ sta::worst_slack_cmd max
 sta::find_requireds
 set infinity 1e20
 set rows {}
+set arcs {}
 foreach port [lsort [dict keys $pins]] {
   set pin [sta::find_pin [dict get $pins $port]]
   set vertex [lindex [$pin vertices] 0]
@@ -132,6 +145,17 @@ foreach port [lsort [dict keys $pins]] {
         set edge_time [[sta::find_clock $path_clock] time [expr {$clock_edge eq "^" ? "rise" : "fall"}]]
         set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
         set required [expr {$direction eq "in" && !$loaded ? 1e30 : [$path required]}]
+        set key [expr {$direction eq "in" ? "required_$side" : "arrival_$side"}]
+        set value [expr {$direction eq "in" ? ($required - $edge_time) * 1e12 : $arrival}]
+        if {$direction eq "out" || abs($required) < 1} {
+          set worse [expr {$key in {arrival_max required_min} ? "max" : "min"}]
+          set arc [list $port $path_clock $edge $key]
+          if {[dict exists $arcs $arc]} {
+            set old [dict get $arcs $arc]
+            set value [expr {$worse eq "max" ? max($old, $value) : min($old, $value)}]
+          }
+          dict set arcs $arc $value
+        }
         if {$side eq "max"} {
           dict set figures arrival_max [expr {max([dict get $figures arrival_max], $arrival)}]
           if {abs($required) < 1} {
@@ -257,3 +281,14 @@ puts $stream [format "%-20s %-4s %-8s %10s %10s %10s %10s" "# port" dir clock ar
 foreach row $rows { puts $stream $row }
 close $stream
 puts "Wrote [llength $rows] ports to $report_file"
+
+# Write each port's figures by clock and edge, for the fit of the views
+if {[info exists ::env(ARCS_FILE)]} {
+  set stream [open $::env(ARCS_FILE) w]
+  puts $stream "# Yildun-OCC port figures by clock and port edge at the $corner corner, from [join [lmap file $inputs {file tail $file}] { and }], in ps"
+  dict for {arc value} $arcs {
+    puts $stream [format "%-20s %-8s %-5s %-13s %.4f" {*}$arc $value]
+  }
+  close $stream
+  puts "Wrote [dict size $arcs] port figures to $::env(ARCS_FILE)"
+}
