@@ -312,18 +312,29 @@ lassign [meeting_latency] clk_mean cfg_mean
 puts [format "Latency where the domains meet, slow: clk %.1f ps, cfg_clk %.1f ps" [expr {$clk_mean * 1e12}] \
   [expr {$cfg_mean * 1e12}]]
 
-# Measure one buffer, then add or take off buffers in at most six steps
+# Measure two buffers, then add or take off buffers in at most six steps
+# The first buffer takes the pin buffer's long net over, which leaves little of its own delay (1.4 ps on a
+# trial, against about 17 ps for each later one), so the step is measured from the second buffer on.
 proc delay_and_measure {count} {
   delay_cfg_clk $count
   detailed_placement
   estimate_parasitics -placement
   return [lindex [meeting_latency] 1]
 }
+set first [delay_and_measure 1]
 set delayed [delay_and_measure 1]
+set step [expr {$delayed - $first}]
 for {set round 0} {$round < 6 && abs($clk_mean - $delayed) > 4e-12} {incr round} {
-  set step [expr {($delayed - $cfg_mean) / $delay_count}]
-  set delayed [delay_and_measure [expr {round(($clk_mean - $delayed) / $step)}]]
+  puts [format "cfg_clk: %d delay buffers, %.1f ps from clk, %.1f ps a buffer" $delay_count \
+    [expr {($delayed - $clk_mean) * 1e12}] [expr {$step * 1e12}]]
+  if {$step < 5e-12} { error "a cfg_clk delay buffer adds [expr {$step * 1e12}] ps, too little to match clk" }
+  set count [expr {round(($clk_mean - $delayed) / $step)}]
+  if {$count == 0} break
+  set previous $delayed
+  set delayed [delay_and_measure $count]
+  set step [expr {max(($delayed - $previous) / $count, 5e-12)}]
 }
+if {$delay_count > 60} { error "cfg_clk needs $delay_count delay buffers to match clk" }
 global_connect
 puts [format "cfg_clk delayed by %d buffers, %.1f ps from clk where the domains meet" $delay_count \
   [expr {($delayed - $clk_mean) * 1e12}]]

@@ -29,7 +29,9 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 
-# Write the Liberty view of the corner in func mode, or the constraints of the mode as signed off
+# Write the corner's timing model in func mode, or the constraints of the mode as signed off
+# The model carries no derates and one table an arc. flow/views_fit.py moves it to the block's own late and early
+# timing, which scripts/port_timing.tcl measures.
 if {[info exists ::env(CORNER)]} {
   read_sdc $flow_dir/views.sdc
   set_propagated_clock [all_clocks]

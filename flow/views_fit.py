@@ -5,7 +5,8 @@ write_timing_model wrote. That model carries no derates and one table an arc, so
 difference between the block's own derated timing and the model's, both timed from an ideal clock edge at the
 pin and ideal input drivers, with the specification's output load. A clock-to-output table moves to the block's
 latest arrival in the late view and to its earliest in the early view; setup tables move to the block's latest
-required time and hold tables to its earliest, in both views. Each value is rounded to the safe side.
+required time and hold tables to its earliest, in both views. The clock tree arcs take the block's own
+earliest and latest clock arrival at its registers and macros. Each value is rounded to the safe side.
 """
 
 import argparse
@@ -46,6 +47,14 @@ TABLES = {
 }
 UNCHANGED = {"rise_transition", "fall_transition"}
 
+# Clock tree arcs take the block's earliest and latest clock arrival at its registers and macros
+CLOCK_TREE = {
+    ("max_clock_tree_path", "cell_rise"): ("rise", "clock_max"),
+    ("max_clock_tree_path", "cell_fall"): ("fall", "clock_max"),
+    ("min_clock_tree_path", "cell_rise"): ("rise", "clock_min"),
+    ("min_clock_tree_path", "cell_fall"): ("fall", "clock_min"),
+}
+
 
 def fit(model_lines, block, model, view, bias):
     """Return the view's lines and the moves made, as (port, clock, edge, figure, move in ps)."""
@@ -74,7 +83,7 @@ def fit(model_lines, block, model, view, bias):
             elif group == "timing":
                 timing = {}
             elif stack[-2:-1] == ["timing"]:
-                if (timing.get("timing_type"), group) in TABLES:
+                if (timing.get("timing_type"), group) in TABLES or (timing.get("timing_type"), group) in CLOCK_TREE:
                     table = group
                 elif group not in UNCHANGED:
                     sys.exit(f"FAIL: model line {number}: no rule for table {group} of a "
@@ -94,9 +103,22 @@ def fit(model_lines, block, model, view, bias):
         attribute = re.match(r"(\w+)\s*:\s*(.*?)\s*;$", text)
         if attribute and stack[-1:] == ["timing"]:
             timing[attribute.group(1)] = unquote(attribute.group(2))
-            if attribute.group(1) == "timing_type" and timing["timing_type"] not in {t for t, _ in TABLES}:
+            known = {kind for kind, _ in TABLES} | {kind for kind, _ in CLOCK_TREE}
+            if attribute.group(1) == "timing_type" and timing["timing_type"] not in known:
                 sys.exit(f"FAIL: model line {number}: no rule for a {timing['timing_type']} arc of pin {pin}")
             output.append(line)
+            continue
+
+        # Set a clock tree arc to the block's figure
+        if table and (timing["timing_type"], table) in CLOCK_TREE and text.startswith("values"):
+            edge, figure = CLOCK_TREE[(timing["timing_type"], table)]
+            key = (pin, pin, edge, figure)
+            if key not in block:
+                sys.exit(f"FAIL: the block timing has no {figure} figure for clock {pin}, edge {edge}")
+            value = block[key] * 1e4
+            value = (math.ceil(value - 1e-6) if figure == "clock_max" else math.floor(value + 1e-6)) / 1e4
+            moves.append((*key, block[key] - float(re.search(r'"([^"]*)"', text).group(1))))
+            output.append(re.sub(r'"[^"]*"', f'"{value:.4f}"', line, count=1))
             continue
 
         # Move the values of a table that has a rule
@@ -165,7 +187,7 @@ def main():
         largest = max(moves, key=lambda item: abs(item[4]))
         print(f"Wrote {path}: {len(moves)} tables moved, the largest by {largest[4]:+.1f} ps "
               f"({largest[0]}, {largest[1]}, {largest[2]}, {largest[3]})")
-        for figure in ("arrival_max", "arrival_min", "required_max", "required_min"):
+        for figure in ("arrival_max", "arrival_min", "required_max", "required_min", "clock_max", "clock_min"):
             chosen = [item[4] for item in moves if item[3] == figure]
             if chosen:
                 print(f"  {figure:13s} {len(chosen):5d} tables, moved {min(chosen):+8.1f} to {max(chosen):+8.1f} ps")

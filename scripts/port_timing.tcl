@@ -123,6 +123,7 @@ sta::find_requireds
 set infinity 1e20
 set rows {}
 set arcs {}
+set starts {}
 foreach port [lsort [dict keys $pins]] {
   set pin [sta::find_pin [dict get $pins $port]]
   set vertex [lindex [$pin vertices] 0]
@@ -145,9 +146,12 @@ foreach port [lsort [dict keys $pins]] {
         set edge_time [[sta::find_clock $path_clock] time [expr {$clock_edge eq "^" ? "rise" : "fall"}]]
         set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
         set required [expr {$direction eq "in" && !$loaded ? 1e30 : [$path required]}]
+        set start [list $port $edge $side]
+        set other [expr {[dict exists $starts $start] ? [dict get $starts $start] : $arrival}]
+        dict set starts $start [expr {$side eq "max" ? max($other, $arrival) : min($other, $arrival)}]
         set key [expr {$direction eq "in" ? "required_$side" : "arrival_$side"}]
         set value [expr {$direction eq "in" ? ($required - $edge_time) * 1e12 : $arrival}]
-        if {$direction eq "out" || abs($required) < 1} {
+        if {$direction eq "out"} {
           set worse [expr {$key in {arrival_max required_min} ? "max" : "min"}]
           set arc [list $port $path_clock $edge $key]
           if {[dict exists $arcs $arc]} {
@@ -281,6 +285,66 @@ puts $stream [format "%-20s %-4s %-8s %10s %10s %10s %10s" "# port" dir clock ar
 foreach row $rows { puts $stream $row }
 close $stream
 puts "Wrote [llength $rows] ports to $report_file"
+
+# Find each input's required times by capturing clock and edge, for the views' setup and hold arcs
+# The required time counts from the launching clock, and the arc from the capturing one, which a path iterator
+# at the port does not tell apart.
+if {[info exists ::env(ARCS_FILE)]} {
+  puts "Timing the inputs by capturing clock"
+  foreach port [lsort [dict keys $pins]] {
+    if {$port in {clk cfg_clk}} continue
+    set object [get_ports [dict get $pins $port]]
+    if {[get_property $object direction] ne "input"} continue
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        foreach path_end [find_timing_paths -${edge}_from $object -path_delay $side -group_path_count 1 \
+            -endpoint_path_count 1] {
+          # A set_max_delay path may end on a pin that no clock checks: count it to the launching clock
+          set capture [$path_end target_clk]
+          if {$capture ne "NULL" && $capture ne ""} {
+            set capture [get_name $capture]
+          } elseif {![$path_end is_path_delay] || ![regexp {^\S+ \S+ \S+ (\S+)} [[$path_end path] tag] -> capture]} {
+            continue
+          }
+          # The required time is the port's arrival plus the setup slack, or less the hold slack
+          set slack [expr {[$path_end slack] * 1e12}]
+          if {abs($slack) > 1e6 || ![dict exists $starts [list $port $edge $side]]} continue
+          set arc [list $port $capture $edge required_$side]
+          set start [dict get $starts [list $port $edge $side]]
+          set value [expr {$side eq "max" ? $start + $slack : $start - $slack}]
+          if {[dict exists $arcs $arc]} {
+            set old [dict get $arcs $arc]
+            set value [expr {$side eq "max" ? min($old, $value) : max($old, $value)}]
+          }
+          dict set arcs $arc $value
+        }
+      }
+    }
+  }
+}
+
+# Find each clock's earliest and latest arrival at the registers and macros, for the views' clock tree arcs
+if {[info exists ::env(ARCS_FILE)] && [string match block* $source]} {
+  set sinks [sta::all_registers -clock_pins]
+  puts "Measuring the clock arrival at [llength $sinks] register and macro clock pins"
+  foreach pin $sinks {
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} {
+      foreach pin_edge {rise fall} {
+        dict for {key time} [::clock_arrival::edges $vertex $pin_edge $side] {
+          lassign $key clock path_corner edge
+          set arc [list $clock $clock $edge clock_$side]
+          set value [expr {$time * 1e12}]
+          if {[dict exists $arcs $arc]} {
+            set old [dict get $arcs $arc]
+            set value [expr {$side eq "max" ? max($old, $value) : min($old, $value)}]
+          }
+          dict set arcs $arc $value
+        }
+      }
+    }
+  }
+}
 
 # Write each port's figures by clock and edge, for the fit of the views
 if {[info exists ::env(ARCS_FILE)]} {
