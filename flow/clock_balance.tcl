@@ -82,7 +82,7 @@ proc delay_cfg_clk {count} {
   lassign [[$block findBTerm cfg_clk] getFirstPinLocation] found x y
   for {set i 0} {$i < $count} {incr i} {
     incr delay_count
-    set loads [lmap load [$port_net getITerms] {set load}]
+    set loads [lmap load [$port_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
     set buffer [odb::dbInst_create $block $delay_master "clkbuf_cfg_delay_$delay_count"]
     set net [odb::dbNet_create $block "clk_cfg_delay_$delay_count"]
     $net setSigType CLOCK

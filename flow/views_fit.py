@@ -127,7 +127,10 @@ def fit(model_lines, block, model, view, bias):
             edge, figure, sign = TABLES[(timing["timing_type"], table)]
             if figure == "arrival":
                 figure = "arrival_max" if view == "late" else "arrival_min"
+            # An input checked against one clock only has its required times for any capturing clock
             key = (pin, timing.get("related_pin"), edge, figure)
+            if (key not in block or key not in model) and figure.startswith("required"):
+                key = (pin, "*", edge, figure)
             for source, name in ((block, "block"), (model, "model")):
                 if key not in source:
                     sys.exit(f"FAIL: the {name} timing has no {figure} figure for pin {pin}, clock {key[1]}, "

@@ -151,9 +151,10 @@ foreach port [lsort [dict keys $pins]] {
         dict set starts $start [expr {$side eq "max" ? max($other, $arrival) : min($other, $arrival)}]
         set key [expr {$direction eq "in" ? "required_$side" : "arrival_$side"}]
         set value [expr {$direction eq "in" ? ($required - $edge_time) * 1e12 : $arrival}]
-        if {$direction eq "out"} {
+        if {$direction eq "out" || abs($required) < 1} {
           set worse [expr {$key in {arrival_max required_min} ? "max" : "min"}]
-          set arc [list $port $path_clock $edge $key]
+          # An input's required time is kept for any capturing clock
+          set arc [list $port [expr {$direction eq "in" ? "*" : $path_clock}] $edge $key]
           if {[dict exists $arcs $arc]} {
             set old [dict get $arcs $arc]
             set value [expr {$worse eq "max" ? max($old, $value) : min($old, $value)}]
@@ -286,15 +287,25 @@ foreach row $rows { puts $stream $row }
 close $stream
 puts "Wrote [llength $rows] ports to $report_file"
 
-# Find each input's required times by capturing clock and edge, for the views' setup and hold arcs
-# The required time counts from the launching clock, and the arc from the capturing one, which a path iterator
-# at the port does not tell apart.
+# Find the required times by capturing clock and edge of each input that the model checks against both clocks
+# The path iterator at the port keys the required time by the launching clock. Each search from one port takes
+# about half a second, so only these ports are searched.
 if {[info exists ::env(ARCS_FILE)]} {
-  puts "Timing the inputs by capturing clock"
-  foreach port [lsort [dict keys $pins]] {
-    if {$port in {clk cfg_clk}} continue
+  set model_liberty [expr {[info exists ::env(MODEL_LIBERTY)] ? $::env(MODEL_LIBERTY) : "$views/model/yildun_occ_$corner.lib"}]
+  set stream [open $model_liberty]
+  set related {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} continue
+    if {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> clock]} { dict lappend related $name $clock }
+  }
+  close $stream
+  set searched {}
+  dict for {name clocks} $related {
+    if {[llength [lsort -unique $clocks]] > 1} { lappend searched $name }
+  }
+  puts "Timing [llength $searched] inputs by capturing clock: [join $searched {, }]"
+  foreach port $searched {
     set object [get_ports [dict get $pins $port]]
-    if {[get_property $object direction] ne "input"} continue
     foreach side {max min} {
       foreach edge {rise fall} {
         foreach path_end [find_timing_paths -${edge}_from $object -path_delay $side -group_path_count 1 \
