@@ -22,7 +22,7 @@ ORFS = $(ORFS_MAKE) WORK_HOME=$(ORFS_WORK)
 UNITS_WORK = $(abspath $(BUILD))/units
 OPENROAD = BUILD=$(BUILD) openroad -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: synth unit-cells floorplan global-place place cts route eco final gds views scan-shift scan-shift-fails power-sources clock-report design-figures stall-path figures-fails check-placed check-placed-fails pin-order pin-order-fails handoff-readback handoff-readback-fails clean FORCE
+.PHONY: synth unit-cells floorplan global-place place cts route eco final gds views scan-shift scan-shift-fails power-sources clock-report clock-paths design-figures stall-path figures-fails check-placed check-placed-fails pin-order pin-order-fails handoff-readback handoff-readback-fails clean FORCE
 
 synth: $(BUILD)/synth.odb
 unit-cells: $(REPORTS)/unit_cells.txt
@@ -229,6 +229,16 @@ FINAL_SPEF = SPEF_SLOW=$(BUILD)/views/yildun_occ.spef SPEF_FAST=$(BUILD)/views/y
 
 clock-report: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb REPORT_DIR=$(REPORTS) $(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl
+
+# Each clock's path from its pin and the parts of its insertion delay, at each corner, with and without drivers
+clock-paths: $(BUILD)/final.odb
+	@mkdir -p $(REPORTS)
+	for corner in slow fast; do \
+	  for constraints in views func; do \
+	    CORNER=$$corner CONSTRAINTS=$$constraints REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/clock_paths.tcl \
+	      2>&1 | tee $(LOGS)/clock_paths_$${constraints}_$$corner.log || exit 1; \
+	  done; \
+	done
 
 design-figures: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/design_figures.tcl

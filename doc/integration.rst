@@ -304,13 +304,11 @@ Hand-off files
 
 Every file is written from the final database into the build folder
 (``build/flow`` unless you give ``BUILD``). The views come from
-``flow/final.tcl`` and ``flow/views.tcl``. Each Liberty view is written in
-a session with its corner alone and from the func constraints without the
-drivers on the ports, because your own drivers replace them. Each SDC is
-the mode's constraints as signed off, with the reference pins of the port
-budgets resolved at both corners. Those reference pins are register clock
-pins inside the block, so the SDC serves flat timing with the netlist and
-SPEF, not the Liberty views.
+``flow/final.tcl`` and ``flow/views.tcl``. Each SDC is the mode's
+constraints as signed off, with the reference pins of the port budgets
+resolved at both corners. Those reference pins are register clock pins
+inside the block, so the SDC serves flat timing with the netlist and SPEF,
+not the Liberty views.
 
 ==========================================  ==========================================  ======================
 File                                        Content                                     Target
@@ -321,25 +319,63 @@ File                                        Content                             
 ``views/yildun_occ_pg.v``                   final netlist with supplies                 ``make final``
 ``views/yildun_occ.def``                    routed DEF                                  ``make final``
 ``views/yildun_occ.spef``                   extracted parasitics                        ``make final``
-``views/yildun_occ_slow.lib``               timing view at SS, func mode                ``make views``
-``views/yildun_occ_fast.lib``               timing view at FF, func mode                ``make views``
+``views/yildun_occ_slow_late.lib``          late timing view at SS, func mode           ``make views``
+``views/yildun_occ_slow_early.lib``         early timing view at SS, func mode          ``make views``
+``views/yildun_occ_fast_late.lib``          late timing view at FF, func mode           ``make views``
+``views/yildun_occ_fast_early.lib``         early timing view at FF, func mode          ``make views``
 ``views/yildun_occ_func.sdc``               func mode constraints                       ``make views``
 ``views/yildun_occ_shift.sdc``              shift mode constraints                      ``make views``
 ``views/yildun_occ_pin_order.txt``          pin order for the top level                 ``make pin-order``
 ``signoff/power_sources.toml``              IR feed points at the M8 crossings          ``make power-sources``
 ``reports/handoff_readback.rpt``            read-back of the views in a top             ``make handoff-readback``
 ``reports/port_slack_block_*.txt``          port group slack and clock phase            ``make handoff-readback``
+``reports/clock_paths_*.txt``               clock paths and insertion delay by part     ``make clock-paths``
 ==========================================  ==========================================  ======================
 
-``make views`` also writes the GDS and the pin order. ``make
-handoff-readback`` runs outside CI: it reads the kit's technology LEF, the
-abstract and both Liberty views into a top with one instance, checks the
-pins' edges and layers, the supply pins, the obstructions up to M7 and
-nothing above, the pin lists of the abstract and the views, and the router's
-access to every pin, and compares the views' port timing with the block's
-own at both corners. In run handoff-03 every check of the abstract and the pin
-lists passed, and the timing comparison failed on the views' optimism
-given in section Port budgets. ``make pin-order-fails`` and
-``make handoff-readback-fails`` show each check failing once, on a database
-with two pass-through pins swapped and on an abstract with an obstruction on
-M8.
+Timing views
+~~~~~~~~~~~~
+
+Each corner has a late and an early Liberty view. Read them into the same
+corner as the maximum and minimum library::
+
+  read_liberty -corner slow -max yildun_occ_slow_late.lib
+  read_liberty -corner slow -min yildun_occ_slow_early.lib
+
+The views carry the block's own timing with its derates (5% on cells and
+wires, 10% on the SRAM macros), from an ideal clock edge at each clock pin
+and with ideal drivers on the inputs. Leave the instance out of your own
+cell derates, for example with ``set_timing_derate -cell_delay -early 1.0
+[get_cells u_occ]`` and the same with ``-late``, or the block is derated
+twice. The late view gives each output's latest change, the early view its
+earliest, so the AXI4-Lite handshake outputs keep their short paths. Both
+views give each input the setup time of the block's latest required time
+and the hold time of its earliest. The clock tree arcs give the earliest
+and latest arrival of each clock at the block's registers and macros. The
+resets' arcs are the block's ``set_max_delay`` bounds, expressed as setup
+times against the synchronizers' clock pins with the edge at the pin.
+
+``flow/views_fit.py`` writes the views. OpenSTA's ``write_timing_model``
+first writes a model of the corner, which carries no derates and one table
+for each arc. ``scripts/port_timing.tcl`` times every port in the block
+with the views' constraints, and the model in a top with the same clocks,
+loads and ideal drivers. The fit then moves each table of the model by the
+difference, to the block's latest figure in the late view and its earliest
+in the early view, and rounds each value to the safe side. At the
+reference load (5 fF) and an ideal clock edge the views therefore equal the
+block's own timing. Away from that point they follow the model's slopes,
+which carry no derate.
+
+``make handoff-readback`` runs outside CI. It reads the kit's technology
+LEF, the abstract and the four Liberty views into a top with one instance,
+checks the pins' edges and layers, the supply pins, the obstructions up to
+M7 and nothing above, the pin lists of the abstract and the views, and the
+router's access to every pin. It then times the ports from the views in a
+top whose 5% derates leave out the instance, and compares them with the
+block's own timing at each corner. It fails on any port figure on the
+optimistic side of the block's (an output earlier, or an input allowed to
+arrive later for setup or sooner for hold), and on any figure more than
+1.0 ps on the safe side, which is ten times the rounding of the figures.
+``make pin-order-fails`` and ``make handoff-readback-fails`` show each
+check failing once: on a database with two pass-through pins swapped, on
+an abstract with an obstruction on M8, and on a late SS view that puts
+``lbl_valid`` 20 ps earlier than the block.

@@ -5,7 +5,7 @@ source flow/settings.tcl
 set source $::env(SOURCE)
 set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "func"}]
 set corner $::env(CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build_dir/views"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]

@@ -13,9 +13,27 @@ own check (run signoff-05), and `signoff run --release` on the same build
 gives SIGNOFF PASS (release-02). The build repeated the earlier closing
 build (signoff-04) figure for figure.
 
-The commits after the release add a buffer at the `clk` pin to the tree
-stage, judged up to global route (grt-08); no `make signoff` has run with
-it yet, so the figures below are those of release 1.0 without it.
+The commits after the release give both clock pins the same BUFx12 pin
+buffer, build the `cfg_clk` delay chain from SLVT buffers, and write late
+and early timing views fitted to the block's own derated timing, with a
+read-back that fails on any optimistic port figure. No `make signoff` has
+completed with them yet, so the figures below are those of release 1.0.
+
+Release 1.0 was built on one machine, three times in one clone (signoff-04)
+and once in a fresh clone (signoff-05), and those builds repeated each
+other figure for figure. A fresh build of commit `7c51cd4` on another
+machine of the same kind, with the same 14 threads, gave SIGNOFF PASS with
+29 checks but did not repeat the detailed router: 25,697 markers after its
+first iteration against 25,606, 0 after nine iterations instead of seven
+(1 hour 31 minutes), and 756,633 um of wire against 756,749. Its sign-off
+figures moved a little: func setup +20.2 ps at SS (+20.8 here), hold
++19.9 ps at SS (+19.4) and +5.0 ps at FF (the same), clock slew 50.1 ps at
+TT (48.9), port register skew of `clk` 38.0 ps at SS (37.7), 48,338
+markers in the deck's stock classes (48,054) and 73 hold swaps in the ECO
+(71); power and IR drop were the same. The stages up to global route
+repeated exactly. The detailed router's result can therefore differ
+between machines at the same thread count, and the figures of a rebuild
+can differ from those below by that much.
 
 ![Yildun-OCC as signed off (runs signoff-04 and signoff-05): macros, cell density, routing and pins by interface](runs/layout.png)
 
