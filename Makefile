@@ -140,17 +140,25 @@ pin-order-fails: $(BUILD)/final.odb
 	  2>&1 | tee $(BUILD)/bad/pin_order.log
 	grep -q "pix_in\[1\] at y .* is not north of bit 0" $(BUILD)/bad/pin_order.log
 
-# Read-back of the hand-off views in a top, and their port timing against the block's own, outside CI
-handoff-readback: $(BUILD)/views/yildun_occ_slow_late.lib $(BUILD)/views/yildun_occ_fast_late.lib
+# Port timing of the block, with its own constraints and with the views', and of the views in a top
+PORT_TIMING = $(BUILD)/final.odb scripts/port_timing.tcl flow/func.sdc flow/views.sdc flow/yildun_occ.sdc
+$(REPORTS)/port_timing_block_func_%.txt: $(PORT_TIMING)
 	@mkdir -p $(REPORTS)
-	for corner in slow fast; do \
-	  for constraints in func views; do \
-	    SOURCE=block CONSTRAINTS=$$constraints CORNER=$$corner REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/port_timing.tcl \
-	      2>&1 | tee $(LOGS)/port_timing_block_$${constraints}_$$corner.log || exit 1; \
-	  done; \
-	  SOURCE=views CORNER=$$corner REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/port_timing.tcl \
-	    2>&1 | tee $(LOGS)/port_timing_views_$$corner.log || exit 1; \
-	done
+	SOURCE=block CONSTRAINTS=func CORNER=$* REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/port_timing.tcl \
+	  2>&1 | tee $(LOGS)/port_timing_block_func_$*.log
+$(REPORTS)/port_timing_block_views_%.txt: $(PORT_TIMING)
+	@mkdir -p $(REPORTS)
+	SOURCE=block CONSTRAINTS=views CORNER=$* REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/port_timing.tcl \
+	  2>&1 | tee $(LOGS)/port_timing_block_views_$*.log
+$(REPORTS)/port_timing_views_%.txt: $(BUILD)/views/yildun_occ_%_late.lib $(BUILD)/views/yildun_occ_%_early.lib \
+		$(REPORTS)/port_timing_block_func_%.txt scripts/port_timing.tcl
+	SOURCE=views CORNER=$* REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/port_timing.tcl \
+	  2>&1 | tee $(LOGS)/port_timing_views_$*.log
+
+# Read-back of the views, with the block's timing at TT for the clock phase (make -j runs the timing side by side)
+handoff-readback: $(foreach corner,slow fast,$(REPORTS)/port_timing_block_func_$(corner).txt \
+		$(REPORTS)/port_timing_block_views_$(corner).txt $(REPORTS)/port_timing_views_$(corner).txt) \
+		$(REPORTS)/port_timing_block_func_typical.txt $(REPORTS)/port_timing_block_views_typical.txt
 	REPORT_DIR=$(REPORTS) $(OPENROAD) scripts/handoff_readback.tcl 2>&1 | tee $(LOGS)/handoff_readback.log
 
 # Show that the read-back fails on an abstract with an obstruction on M8, and on a slow late view that puts
