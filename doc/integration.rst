@@ -8,7 +8,11 @@ interface document, and the function in the Yildun-OCC specification.
 
 Each figure below names its run. Those of signoff-05 and handoff-03 belong
 to the routed database of release 1.0 and are renewed from each new routed
-database by the make targets in section Hand-off files.
+database by the make targets in section Hand-off files. Section Timing
+views describes the late and early views that the head of the repository
+writes; release 1.0 wrote one nominal view for each corner
+(``yildun_occ_slow.lib`` and ``yildun_occ_fast.lib``), whose margins
+sections Resets and Port budgets give.
 
 Instances
 ---------

@@ -711,12 +711,38 @@ specification's BUFx2 driver added 121.5 ps to ``clk`` at SS against 36.4
 ps to ``cfg_clk``, and the two trees met in phase only with those drivers.
 With ideal drivers and the edges aligned at the pins, ``cfg_clk`` reached
 the registers where the domains meet 87.1 ps after ``clk`` at SS, and hold
-from ``clk`` to ``cfg_clk`` missed by 54.1 ps. A BUFx12 beside the ``clk``
-pin therefore drives the root's net, so that both pins present a few fF and
-a driver adds about the same delay to either clock. On placement estimates
-(run cts-08) the drivers then add 36.7 ps to ``clk`` and 36.9 ps to
-``cfg_clk``, and the phase where the domains meet is 9.7 ps with the
-drivers and 9.6 ps without them.
+from ``clk`` to ``cfg_clk`` missed by 54.1 ps. Each clock pin therefore
+drives one BUFx12, placed 2 um from the pin, which drives the rest of its
+tree, so that both pins present the same few fF and any driver adds the same
+delay to either clock. On the tree stage's database of run signoff-06, with wires
+estimated from placement, the specification's BUFx2 drivers add 37.0 ps to
+the mean register arrival of ``clk`` at SS and 36.8 ps to that of
+``cfg_clk``, and ``cfg_clk`` is 2.9 ps after ``clk`` where the domains meet
+with the drivers and 3.2 ps without them.
+
+The insertion delay of ``clk`` is made up as follows, as the mean over the
+11,360 registers behind the 158 clock gates (``make clock-paths`` on the
+database of run signoff-06 after its tree stage, with wires estimated from placement, from an ideal edge at the pin):
+
+====================================  ========  ========
+Part                                  SS (ps)   FF (ps)
+====================================  ========  ========
+Pin buffer (``clkpin_buffer``)        25.6      14.3
+Pin net to the tree's root            18.8      18.2
+Root to the clock gates' inputs       258.1     156.2
+Clock gates (ICGx1)                   23.8      12.3
+Subtrees below the gates              96.1      56.5
+Total, gated registers                422.5     257.5
+Ungated registers (4,569)             414.9     249.5
+====================================  ========  ========
+
+Most of the delay lies in the trunk above the gates, and 99.5 ps of it at
+SS is spent in the builder's own balancing buffers (``delaybuf_*``), which
+bring the shorter branches to the latency of the longest. The ungated registers take 382.8 ps from the root's input at SS.
+The pin net keeps about 18 ps at both corners, because it is wire. Each
+macro's feed buffer (a BUFx4) adds 60 to 76 ps at SS between its tree net and the
+macro's clock pin. The chip's tree must balance this delay for both
+instances (see the integration notes, section Clocks).
 
 The builder cuts each gated clock's sink region into squares by area, so
 where a clock gate's registers lie on both sides of a macro, a leaf can take
@@ -763,17 +789,33 @@ pins, and the paths between the domains are ordinary single-cycle paths, so
 both trees must reach the registers where the domains meet at the same time.
 These are the registers that capture from the other domain or launch into
 it. The ``cfg_clk`` tree is much smaller and has a far shorter latency. A
-chain of BUFx2 buffers at its root, placed just north of the ``cfg_clk``
-pin, delays the whole tree until its mean latency at those registers is
-within 4 ps of ``clk``'s at the slow corner. The tree stage adds one buffer
-and measures its delay, then adds or removes buffers in at most six steps, on
-wires estimated from placement. Routing moves the two trees apart, so the
-ECO stage measures them again on the extracted wires and moves ``cfg_clk``
-by the threshold voltage flavors of the delay buffers, one step of one
-buffer at a time, until the means lie within 2 ps. A flavor step moves
-``cfg_clk`` by a few ps and keeps the wires, where a whole buffer (25.5 ps
-on route-10) could overshoot. The means must then lie within 8 ps of each
-other at the slow corner, which the clock report checks.
+chain of BUFx2 buffers after the ``cfg_clk`` pin buffer, placed just north
+of it, delays the whole tree until its mean latency at those registers is
+within 4 ps of ``clk``'s at the slow corner. The tree stage adds two
+buffers and measures the second one's delay, because the first takes over
+the pin buffer's long net and adds little of its own, and then adds or
+removes buffers in at most six steps, on wires estimated from placement.
+Routing moves the two trees apart, so the ECO stage measures them again on
+the extracted wires and moves ``cfg_clk`` by the threshold voltage flavors
+of the delay buffers, one step of one buffer at a time, until the means lie
+within 2 ps. A flavor step moves ``cfg_clk`` by a few ps and keeps the
+wires, where a whole buffer could overshoot. The means must then lie within
+8 ps of each other at the slow corner, which the clock report checks.
+
+The delay buffers are SLVT, so that the match holds at FF as well. About
+11% of the ``clk`` path to those registers is wire, whose delay stays the
+same from SS to FF (47.8 and 48.7 ps), while its cells keep 0.56 of
+theirs. The ``cfg_clk`` path has almost no wire, so a chain matched at SS
+replaces ``clk``'s wire delay by cell delay, which then shrinks at FF. An
+SLVT buffer keeps 0.60 of its delay at FF against 0.55 for an LVT one. In a
+trial on the tree stage's database with placement estimates, a chain matched
+at SS left ``cfg_clk`` 17.8 ps early at FF in LVT, 36 ps in RVT and 2.5 ps
+in SLVT. No single flavor tracks ``clk`` exactly, since the chain would need
+0.61 of its delay at FF; a chain that also drove about 60 um of M5 would.
+On the tree stage's database of run signoff-06 the chain has 21
+BUFx2_ASAP7_75t_SL buffers, 317.2 ps at SS and 191.2 ps at FF, and
+``cfg_clk`` is 3.2 ps after ``clk`` where the domains meet at SS and 0.5 ps
+before it at FF, from ideal edges at the pins.
 
 The scan chains are stitched by placement before the tree, and a chain then
 crosses from one clock leaf to another every few flops, where the scan input

@@ -45,10 +45,27 @@ Known limitations:
 - ``cfg_clk`` is matched to ``clk`` at SS (1.8 ps where the domains meet)
   and arrives 19.0 ps before it at FF.
 
+Building release 1.0 again
+--------------------------
+
+Release 1.0 was built on one machine three times in one clone (signoff-04)
+and once in a fresh clone (signoff-05), and those builds repeated each
+other figure for figure. A fresh build of commit ``7c51cd4`` on another
+machine of the same kind, with the same 14 threads, also gave SIGNOFF PASS
+with 29 checks, but its detailed router took nine iterations instead of
+seven (756,633 um of wire against 756,749), and its sign-off figures moved
+a little: func setup +20.2 ps at SS, hold +19.9 ps at SS and +5.0 ps at
+FF, clock slew 50.1 ps at TT, port register skew of ``clk`` 38.0 ps at SS,
+and 73 hold swaps in the ECO. The detailed router's result can differ
+between machines at the same thread count.
+
 After release 1.0
 -----------------
 
-The tree stage on ``main`` buffers the ``clk`` pin, so that both clock
-pins present a small load and the phase no longer depends on their
-drivers (run grt-08, judged at global route). No ``make signoff`` has run
-with it, and release 1.0 does not contain it.
+The head of ``main`` gives both clock pins the same BUFx12 pin buffer,
+builds the ``cfg_clk`` delay chain from SLVT buffers so that the match
+holds at FF as well, and writes a late and an early Liberty view for each
+corner, fitted to the block's own derated timing. A ``make signoff`` with
+these changes (run signoff-06) routed the block and was stopped in its ECO
+stage, whose router pass had not converged, so release 1.0 remains the
+signed-off release and does not contain them.

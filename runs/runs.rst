@@ -63,6 +63,8 @@ grt-08      global route  1       +7.3         0             +7.7         0     
 signoff-05  sign-off      1       +20.8        0             +5.0         0         0 (deck)     one make signoff; SIGNOFF PASS
 release-02  release       1       +20.8        0             +5.0         0         0 (deck)     --release on signoff-05
 handoff-03  read-back     1       not run      not run       not run      not run   not run      signoff-05's views, clock phase
+views-01    views trial   1       not run      not run       not run      not run   not run      fitted views equal, PASS
+signoff-06  ECO, stopped  1       +10.9        0             -3.8         0         2,597 (DR)   both pin buffers; ECO router
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.

@@ -14,10 +14,16 @@ gives SIGNOFF PASS (release-02). The build repeated the earlier closing
 build (signoff-04) figure for figure.
 
 The commits after the release give both clock pins the same BUFx12 pin
-buffer, build the `cfg_clk` delay chain from SLVT buffers, and write late
-and early timing views fitted to the block's own derated timing, with a
-read-back that fails on any optimistic port figure. No `make signoff` has
-completed with them yet, so the figures below are those of release 1.0.
+buffer, build the `cfg_clk` delay chain from SLVT buffers so that the
+match holds at FF too, write late and early timing views fitted to the
+block's own derated timing with a read-back that fails on any optimistic
+port figure, and add a clock path report (`make clock-paths`). One `make
+signoff` with them (signoff-06, at `6f82272`) routed the block with 0
+router markers and was stopped in the ECO stage, whose router pass for
+the nets of one slew buffer had not converged; release 1.1 is not signed off. The
+views were fitted and read back on a placed trial database only (views-01).
+The figures below are therefore those of release 1.0, and the head of
+`main` is an untried change until a `make signoff` passes on it.
 
 Release 1.0 was built on one machine, three times in one clone (signoff-04)
 and once in a fresh clone (signoff-05), and those builds repeated each
@@ -134,32 +140,43 @@ Closed:
   clone with every step passing (ci-01).
 
 Open:
-- The phase between the clocks depends on what drives the clock pins. The
+- Release 1.0's clock phase depends on what drives the clock pins. Its
   `clk` pin drives 32 fF of wire to the root of its tree, so the
   specification's BUFx2 driver adds 121.5 ps to `clk` at SS and 36.4 ps to
   `cfg_clk`, and release 1.0 was signed off with the two edges aligned at
   the inputs of those drivers. With ideal drivers and edges aligned at the
-  pins, `cfg_clk` reaches the registers where the domains meet 87.1 ps
-  after `clk` at SS and hold from `clk` to `cfg_clk` misses by 54.1 ps,
-  and by 18.5 ps at FF (handoff-03). The integration notes give the
-  offsets that keep the signed-off phase (84.9 ps at SS, 27.2 ps at FF);
-  no single offset serves both corners. The tree stage at the head of `main` buffers the
-  `clk` pin, which made the phase the same with and without the drivers on
-  placement estimates (9.7 and 9.6 ps) and cut the global route stage's
-  hold buffers from 2,562 to 1,231 (grt-08); it has not been routed or
-  signed off.
-- The Liberty views are nominal: the read-back in a top (handoff-03)
+  pins, hold from `clk` to `cfg_clk` misses by 54.1 ps at SS and 18.5 ps at
+  FF (handoff-03). On `main` both clock pins drive the same BUFx12 pin
+  buffer: on the tree stage's database of signoff-06 the drivers add
+  37.0 ps to `clk` and 36.8 ps to `cfg_clk` at SS, and the phase where the
+  domains meet is +2.9 ps with the drivers and +3.2 ps without them, on
+  placement estimates (`make clock-paths` figures). On the routed wires of
+  its ECO stage `cfg_clk` was 7.0 ps late and one flavor step brought it to
+  1.7 ps. No routed phase at FF or TT, and no slack of the paths between
+  the domains without drivers, has been measured yet.
+- Release 1.0's Liberty views are nominal: its read-back (handoff-03)
   finds 28 port timings more than 10 ps from the block's own derated
   timing (up to 34.7 ps at SS on the `clk` ports, 53.9 ps on the AXI4-Lite
-  inputs, 303.1 ps on the AXI4-Lite handshake outputs, whose short paths
-  the views do not carry). OpenSTA's `write_timing_model` drops the
-  derates and writes one table for an arc's earliest and latest delay.
-  The views also turn each reset's bound into a setup check against its
-  synchronizer's clock, which allows `rst_n` 344.2 ps and `cfg_rst_n`
-  472.9 ps too much at SS. The integration notes give every margin.
-- `cfg_clk` is matched to `clk` at SS only, where the domains meet (1.8 ps);
-  at FF it arrives 19.0 ps before `clk` there. The specification asks for
-  the match at SS, and the paths between the domains pass at every corner.
+  inputs, 303.1 ps on the AXI4-Lite handshake outputs). On `main`
+  `flow/views_fit.py` moves OpenSTA's model to the block's own late and
+  early timing, and the read-back fails on any optimistic port figure and
+  on a pessimistic one over 1.0 ps. On a placed trial database the four
+  views equalled the block's timing at every port group, and the
+  read-back's failure demonstration failed as it should (views-01). No
+  routed database's views have been fitted or read back yet.
+- The ECO stage of signoff-06 routes again the nets that one slew
+  buffer changed, and the router's pass over the routed block found 2,656 and then
+  2,597 markers (M1 and M2 spacing) and stopped on DRT-1231, so the make
+  signoff toward release 1.1 did not finish. Before it, twelve pins on one
+  net were up to 2.44 ps over the 320 ps slew limit after the flavor swaps,
+  and the port registers of `clk` arrived up to 60.2 ps after the mean on
+  the routed wires (44.4 ps allowed) until seven clock flavor steps took
+  them to 34.8 ps, setup from +18.0 to +10.9 ps. The slew pins need a fix
+  that keeps the wires, or a router pass that converges.
+- `cfg_clk` was matched to `clk` at SS only in release 1.0 (1.8 ps where
+  the domains meet, 19.0 ps early at FF). The SLVT delay chain on `main`
+  tracks over the corners: +3.2 ps at SS and -0.5 ps at FF on the tree
+  stage's database of signoff-06, from ideal edges at the pins.
 - The flow's shift-mode session cannot time registers behind clock gates,
   whose enables `scan_en` holds open (OpenSTA passes no edge through an ICG
   with SE at 1); func mode times their scan inputs with the same figures.
