@@ -20,10 +20,8 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance on the routed estimates, with a 10% margin
-# The extracted wires of signoff-06 put a BUFx5 with 83 loads at 334 ps against the 320 ps limit, which the global
-# routes had kept under it, and the ECO's buffer for it then needed a router pass that did not converge.
-repair_design -slew_margin 10 -cap_margin 10
+# Repair slew and capacitance on the routed estimates
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt

@@ -171,11 +171,8 @@ Open:
   net were up to 2.44 ps over the 320 ps slew limit after the flavor swaps,
   and the port registers of `clk` arrived up to 60.2 ps after the mean on
   the routed wires (44.4 ps allowed) until seven clock flavor steps took
-  them to 34.8 ps, setup from +18.0 to +10.9 ps. The twelve pins are
-  loads of one BUFx5 with 83 loads (`place8688`), which the global routes
-  had kept under the limit. The global route stage on `main` now repairs
-  slew and capacitance with a 10% margin, as the shift-mode stage already
-  did; this change is untried, and no stage has run with it.
+  them to 34.8 ps, setup from +18.0 to +10.9 ps. The slew pins need a fix
+  that keeps the wires, or a router pass that converges.
 - `cfg_clk` was matched to `clk` at SS only in release 1.0 (1.8 ps where
   the domains meet, 19.0 ps early at FF). The SLVT delay chain on `main`
   tracks over the corners: +3.2 ps at SS and -0.5 ps at FF on the tree
