@@ -171,8 +171,12 @@ Open:
   net were up to 2.44 ps over the 320 ps slew limit after the flavor swaps,
   and the port registers of `clk` arrived up to 60.2 ps after the mean on
   the routed wires (44.4 ps allowed) until seven clock flavor steps took
-  them to 34.8 ps, setup from +18.0 to +10.9 ps. The slew pins need a fix
-  that keeps the wires, or a router pass that converges.
+  them to 34.8 ps, setup from +18.0 to +10.9 ps. The twelve pins are
+  loads of one BUFx5 with 83 loads (`place8688`), which the global routes
+  had kept under the limit. A 10% slew and capacitance margin at global
+  route (grt-09) left setup 20 ps short and ended in congestion, so it was
+  taken back; the slew pins still need a fix that keeps the wires, or a
+  router pass that converges.
 - `cfg_clk` was matched to `clk` at SS only in release 1.0 (1.8 ps where
   the domains meet, 19.0 ps early at FF). The SLVT delay chain on `main`
   tracks over the corners: +3.2 ps at SS and -0.5 ps at FF on the tree
