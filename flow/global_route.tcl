@@ -20,9 +20,68 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance on the routed estimates
+# Split the wide nets whose estimated slew is least to be trusted
+# On signoff-06 a BUFx5 with 83 loads was estimated at 271.7 ps here and read 334.2 ps on the extracted wires, over
+# the kit's 320 ps limit, and the ECO's buffer for it needed a router pass that did not converge. The estimate fell
+# short by 3 to 26% on the nets that came within 50 ps of the limit, and most on the nets with many loads (a net of
+# 26 loads: 242.5 against 285.6 ps). A net of more than 24 loads whose slew is estimated over three quarters of the
+# limit gets a buffer at the centre of its farther half: on signoff-06's global route, 4 nets, and the 83 loads'
+# worst slew went to 109.9 ps (grt-10).
+proc split_wide_nets {min_loads max_slew buffer_default} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= $min_loads} continue
+    set driver ""
+    set loads {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= $min_loads} continue
+    set worst 0
+    foreach iterm $loads {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew eq ""} { error "no slew at [$iterm getName]" }
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst > $max_slew} { lappend split [list [$net getName] $driver $loads $worst] }
+  }
+  foreach entry $split {
+    lassign $entry name driver loads worst
+    # Halve the loads across the longer side of their box
+    set points [lmap iterm $loads { lassign [$iterm getAvgXY] ok x y; list $x $y $iterm }]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$driver getAvgXY] ok dx dy
+    set far_distance -1
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > $far_distance} { lassign [list $group $cx $cy $distance] far fx fy far_distance }
+    }
+    # The driver's own size when it is a buffer; the timing repair below resizes it
+    set master [[[$driver getInst] getMaster] getName]
+    set buffer [expr {[string match BUF* $master] ? $master : $buffer_default}]
+    insert_buffer -buffer_cell $buffer -load_pins [lmap point $far {get_pins [[lindex $point 2] getName]}] \
+      -location [list [expr {$fx / $dbu}] [expr {$fy / $dbu}]] -buffer_name split_wide -net_name split_wide
+    puts [format "Split %s: %d loads, estimated slew %.1f ps, %d far loads on a %s %.1f um from the driver" \
+      $name [llength $loads] $worst [llength $far] $buffer [expr {$far_distance / $dbu}]]
+  }
+  puts "Wide nets split: [llength $split]"
+}
+
+# Repair slew and capacitance on the routed estimates, and split the wide nets
 repair_design
 global_route -start_incremental
+split_wide_nets 24 240 BUFx4f_ASAP7_75t_L
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
