@@ -71,17 +71,89 @@ proc split_wide_nets {min_loads max_slew buffer_default} {
     set master [[[$driver getInst] getMaster] getName]
     set buffer [expr {[string match BUF* $master] ? $master : $buffer_default}]
     insert_buffer -buffer_cell $buffer -load_pins [lmap point $far {get_pins [[lindex $point 2] getName]}] \
-      -location [list [expr {$fx / $dbu}] [expr {$fy / $dbu}]] -buffer_name split_wide -net_name split_wide
+      -location [list [expr {$fx / $dbu}] [expr {$fy / $dbu}]] -buffer_name split_wide -net_name split_wide_net
     puts [format "Split %s: %d loads, estimated slew %.1f ps, %d far loads on a %s %.1f um from the driver" \
       $name [llength $loads] $worst [llength $far] $buffer [expr {$far_distance / $dbu}]]
   }
   puts "Wide nets split: [llength $split]"
 }
 
-# Repair slew and capacitance on the routed estimates, and split the wide nets
+# Halve the clock leaves that the global routes take the long way
+# On signoff-07 a work list leaf of 17 registers, estimated at 35.8 ps of clock slew at SS after the tree stage, was
+# routed round about: 65.7 ps at SS on the global routes, and 62.5 ps at TT on the extracted wires against the
+# specification's 60 ps. On the extracted wires the 13 leaves over 50 ps here kept 0.61 to 0.95 of this estimate at
+# TT, and no leaf under it came within 20 ps of the limit. A leaf whose worst register clock pin is estimated over
+# max_slew (ps) is halved across the longer side of its loads' box, and the farther half gets a buffer of its own
+# on the same input net, the tree stage's split of leaves whose loads lie far apart.
+proc split_slow_clock_leaves {max_slew} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match BUF* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$leaf || [llength $loads] < 4} continue
+    set worst 0
+    foreach iterm $loads {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew eq ""} { error "no slew at [$iterm getName]" }
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $max_slew} continue
+    set name "[$inst getName]_grt"
+    set net_name "[$net getName]_grt"
+    if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} { error "$name or $net_name exists" }
+    set points [lmap iterm $loads { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$inst getLocation] bx by
+    set far_distance -1
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$distance > $far_distance} { lassign [list $group $cx $cy $distance] far fx fy far_distance }
+    }
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set split_net [odb::dbNet_create $block $net_name]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    puts [format "Halved clock leaf %s: %d loads, estimated slew %.1f ps, %d on %s" [$net getName] [llength $loads] \
+      $worst [llength $far] $name]
+    incr split
+  }
+  puts "Clock leaves halved: $split"
+}
+
+# Repair slew and capacitance on the routed estimates, split the wide nets and halve the slow clock leaves
 repair_design
 global_route -start_incremental
 split_wide_nets 24 240 BUFx4f_ASAP7_75t_L
+split_slow_clock_leaves 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
