@@ -68,6 +68,7 @@ signoff-06  ECO, stopped  1       +10.9        0             -3.8         0     
 grt-09      global route  1       -20.1        not run       not run      GRT-0116  not run      10% slew margin; 3,117 hold
 grt-10      global route  1       +5.7         not run       -4.4         not read  not run      4 wide nets split; trial
 views-02    views trial   1       not run      not run       not run      not run   not run      routed trial, views equal, PASS
+signoff-07  sign-off      1       +10.1        0             +4.3         0         0 (DR)       FAIL: a name, clock slew 62.5
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.
