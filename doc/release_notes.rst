@@ -64,8 +64,12 @@ After release 1.0
 
 The head of ``main`` gives both clock pins the same BUFx12 pin buffer,
 builds the ``cfg_clk`` delay chain from SLVT buffers so that the match
-holds at FF as well, and writes a late and an early Liberty view for each
-corner, fitted to the block's own derated timing. A ``make signoff`` with
-these changes (run signoff-06) routed the block and was stopped in its ECO
-stage, whose router pass had not converged, so release 1.0 remains the
-signed-off release and does not contain them.
+holds at FF as well, writes a late and an early Liberty view for each
+corner, fitted to the block's own derated timing, and splits at global
+route the nets of many loads whose slew the estimate misjudges. A ``make
+signoff`` with the first three changes (run signoff-06) was stopped in its
+ECO stage, whose router pass had not converged. One with the split as well
+(run signoff-07) came through the ECO and failed sign-off on a buffer and
+a net of one name and on one clock leaf at 62.5 ps of clock slew at TT.
+Release 1.0 remains the signed-off release and contains none of these
+changes.

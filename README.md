@@ -18,12 +18,19 @@ buffer, build the `cfg_clk` delay chain from SLVT buffers so that the
 match holds at FF too, write late and early timing views fitted to the
 block's own derated timing with a read-back that fails on any optimistic
 port figure, and add a clock path report (`make clock-paths`). One `make
-signoff` with them (signoff-06, at `6f82272`) routed the block with 0
-router markers and was stopped in the ECO stage, whose router pass for
-the nets of one slew buffer had not converged; release 1.1 is not signed off. The
-views were fitted and read back on a placed trial database only (views-01).
-The figures below are therefore those of release 1.0, and the head of
-`main` is an untried change until a `make signoff` passes on it.
+signoff` with them (signoff-06, at `6f82272`) was stopped in the ECO
+stage, whose router pass for the nets of one slew buffer had not
+converged. The global route stage then learnt to split nets of many loads
+whose slew its estimate misjudges (grt-10), and the next `make signoff`
+(signoff-07, at `6d2a605`) came through the ECO with no router pass, but
+failed sign-off: a split buffer and its net had one name, which broke
+the final netlist for every check that reads it, and one clock leaf
+reached 62.5 ps of clock slew at TT against 60 ps. Commit `36adf82` mends
+both (distinct names, and the global route stage halves each clock leaf
+estimated over 50 ps); it is an untried change until a `make signoff`
+passes on it. Release 1.1 is not signed off. The views were fitted and
+read back on a placed and a routed trial database (views-01, views-02).
+The figures below are therefore those of release 1.0.
 
 Release 1.0 was built on one machine, three times in one clone (signoff-04)
 and once in a fresh clone (signoff-05), and those builds repeated each
@@ -164,23 +171,27 @@ Open:
   views equalled the block's timing at every port group, and the
   read-back's failure demonstration failed as it should (views-01). No
   routed database's views have been fitted or read back yet.
-- The ECO stage of signoff-06 routes again the nets that one slew
-  buffer changed, and the router's pass over the routed block found 2,656 and then
-  2,597 markers (M1 and M2 spacing) and stopped on DRT-1231, so the make
-  signoff toward release 1.1 did not finish. Before it, twelve pins on one
-  net were up to 2.44 ps over the 320 ps slew limit after the flavor swaps,
-  and the port registers of `clk` arrived up to 60.2 ps after the mean on
-  the routed wires (44.4 ps allowed) until seven clock flavor steps took
-  them to 34.8 ps, setup from +18.0 to +10.9 ps. The twelve pins are
-  loads of one BUFx5 with 83 loads (`place8688`), which the global routes
-  had kept under the limit. A 10% slew and capacitance margin at global
-  route (grt-09) left setup 20 ps short and ended in congestion, so it was
-  taken back; the slew pins still need a fix that keeps the wires, or a
-  router pass that converges.
+- The ECO's router pass over the routed block, which runs only when a
+  repair changes a net, did not converge on signoff-06 (2,656 and then
+  2,597 markers, each pass 23 minutes on 12 threads, then DRT-1231), so
+  any ECO that needs new wires is still out of reach. signoff-07 needed
+  none: the global route stage's split of wide nets (grt-10) kept every
+  pin under the slew limit (worst 281.9 ps at SS, 316.6 ps in release
+  1.0).
+- signoff-07 failed sign-off on a buffer and a net of one name
+  (`split_wide15807`), which stopped every check that reads the final
+  netlist, and on one work list clock leaf at 62.5 ps of clock slew at TT
+  (60 ps allowed), which the global routes had taken the long way; the
+  tree stage had estimated it at 35.8 ps at SS. Commit `36adf82` mends
+  both and is untried.
 - `cfg_clk` was matched to `clk` at SS only in release 1.0 (1.8 ps where
   the domains meet, 19.0 ps early at FF). The SLVT delay chain on `main`
-  tracks over the corners: +3.2 ps at SS and -0.5 ps at FF on the tree
-  stage's database of signoff-06, from ideal edges at the pins.
+  tracked over the corners on placement estimates (+3.2 ps at SS and
+  -0.5 ps at FF on the tree stage's database of signoff-06, from ideal
+  edges at the pins), but not on the routed wires: with the
+  specification's drivers the clock report of signoff-07 gives `cfg_clk`
+  0.4 ps after `clk` at SS and 15.9 ps before it at FF, since routing
+  added wire delay, which does not shrink at FF, to the `clk` paths.
 - The flow's shift-mode session cannot time registers behind clock gates,
   whose enables `scan_en` holds open (OpenSTA passes no edge through an ICG
   with SE at 1); func mode times their scan inputs with the same figures.
