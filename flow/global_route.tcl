@@ -85,7 +85,7 @@ proc split_wide_nets {min_loads max_slew buffer_default} {
 # TT, and no leaf under it came within 20 ps of the limit. A leaf whose worst register clock pin is estimated over
 # max_slew (ps) is halved across the longer side of its loads' box, and the farther half gets a buffer of its own
 # on the same input net, the tree stage's split of leaves whose loads lie far apart.
-proc split_slow_clock_leaves {max_slew} {
+proc split_slow_clock_leaves {max_slew {apply 1}} {
   set block [ord::get_db_block]
   set split 0
   foreach inst [$block getInsts] {
@@ -112,9 +112,19 @@ proc split_slow_clock_leaves {max_slew} {
       if {$slew > $worst} { set worst $slew }
     }
     if {$worst <= $max_slew} continue
-    set name "[$inst getName]_grt"
-    set net_name "[$net getName]_grt"
-    if {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} { error "$name or $net_name exists" }
+    if {!$apply} {
+      puts [format "Clock leaf %s: %d loads, estimated slew %.1f ps" [$net getName] [llength $loads] $worst]
+      incr split
+      continue
+    }
+    # A leaf halved before keeps its name and gets a number
+    set suffix _grt
+    for {set count 2} {[$block findInst "[$inst getName]$suffix"] ne "NULL" || \
+        [$block findNet "[$net getName]$suffix"] ne "NULL"} {incr count} {
+      set suffix _grt$count
+    }
+    set name "[$inst getName]$suffix"
+    set net_name "[$net getName]$suffix"
     set points [lmap iterm $loads { lassign [$iterm getAvgXY] ok x y; list $iterm $x $y }]
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
@@ -146,7 +156,8 @@ proc split_slow_clock_leaves {max_slew} {
       $worst [llength $far] $name]
     incr split
   }
-  puts "Clock leaves halved: $split"
+  puts "Clock leaves [expr {$apply ? {halved} : {over the estimate}}]: $split"
+  return $split
 }
 
 # Repair slew and capacitance on the routed estimates, split the wide nets and halve the slow clock leaves
@@ -167,17 +178,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 check_placement -verbose
 
-# Repair hold again on the new global routes
+# Repair hold again on the new global routes, and halve the clock leaves that they take the long way
 # Legalising the hold buffers and routing their nets again moves the clock estimates too: grt-06 ended at -23.69 ps
 # on a block-bank scan input, after a repair that had reached its 10 ps margin, and route-10 kept it at -9.4 ps.
-# Each further round repairs on the routes that the last one left.
+# Each further round repairs on the routes that the last one left. The routes of the repairs move the clock leaves
+# as well: signoff-07's leaf of 62.5 ps at TT was under 50 ps on the stage's first routes, and 65.7 ps on its
+# last, so each round halves the leaves over 50 ps again.
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
   set short [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $short]} break
-  puts "Hold round $round from [format %.2f [expr {[[lindex $short 0] slack] * 1e12}]] ps"
+  set slow_leaves [split_slow_clock_leaves 50 0]
+  if {![llength $short] && !$slow_leaves} break
   global_route -start_incremental
-  repair_timing -hold -hold_margin 10 -verbose
+  split_slow_clock_leaves 50
+  if {[llength $short]} {
+    puts "Hold round $round from [format %.2f [expr {[[lindex $short 0] slack] * 1e12}]] ps"
+    repair_timing -hold -hold_margin 10 -verbose
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold_$round.rpt
   estimate_parasitics -global_routing
@@ -191,6 +208,7 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+split_slow_clock_leaves 50 0
 
 global_connect
 write_db $build_dir/global_route.odb
