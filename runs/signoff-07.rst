@@ -94,5 +94,12 @@ the global route stage halve each clock leaf whose registers' clock slew
 is estimated over 50 ps at SS on the global routes, with a second buffer
 on the same input net for the farther half. On this run's global routes
 13 leaves were over 50 ps; on its extracted wires they kept 0.61 to 0.95
-of that estimate at TT, and every other leaf stayed under 39.4 ps. The
-next make signoff judges both changes.
+of that estimate at TT, and every other leaf stayed under 39.4 ps. A start
+of the next make signoff at that commit halved 6 leaves after the first
+routes, but not the one that had failed here, which was under 50 ps on
+the first routes and reached 65.7 ps only on the routes of the later
+repairs. That start was stopped in its global route stage, and commit
+``e27c4bd`` halves the leaves in each hold round as well: applied to this
+run's global route database, the first round halved 11 leaves, the
+failing one among them, and left none over 50 ps, with setup and hold
+unchanged (+4.84 and +5.59 ps).
