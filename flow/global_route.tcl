@@ -184,21 +184,30 @@ check_placement -verbose
 # Each further round repairs on the routes that the last one left. The routes of the repairs move the clock leaves
 # as well: signoff-07's leaf of 62.5 ps at TT was under 50 ps on the stage's first routes, and 65.7 ps on its
 # last, so each round halves the leaves over 50 ps again.
+# The halving has an incremental route of its own, since the resizer's repair must start from parasitics that
+# include the new nets (EST-0104 otherwise).
+proc halve_slow_clock_leaves {max_slew} {
+  if {![split_slow_clock_leaves $max_slew 0]} { return 0 }
+  global_route -start_incremental
+  set halved [split_slow_clock_leaves $max_slew]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  return $halved
+}
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
+  halve_slow_clock_leaves 50
   set short [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1 -endpoint_path_count 1]
-  set slow_leaves [split_slow_clock_leaves 50 0]
-  if {![llength $short] && !$slow_leaves} break
+  if {![llength $short]} break
+  puts "Hold round $round from [format %.2f [expr {[[lindex $short 0] slack] * 1e12}]] ps"
   global_route -start_incremental
-  split_slow_clock_leaves 50
-  if {[llength $short]} {
-    puts "Hold round $round from [format %.2f [expr {[[lindex $short 0] slack] * 1e12}]] ps"
-    repair_timing -hold -hold_margin 10 -verbose
-  }
+  repair_timing -hold -hold_margin 10 -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold_$round.rpt
   estimate_parasitics -global_routing
 }
+halve_slow_clock_leaves 50
 check_placement -verbose
 
 # Report the routed estimates
