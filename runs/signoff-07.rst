@@ -102,4 +102,9 @@ repairs. That start was stopped in its global route stage, and commit
 ``e27c4bd`` halves the leaves in each hold round as well: applied to this
 run's global route database, the first round halved 11 leaves, the
 failing one among them, and left none over 50 ps, with setup and hold
-unchanged (+4.84 and +5.59 ps).
+unchanged (+4.84 and +5.59 ps). In that trial no hold round repaired
+anything after the halving; in the next make signoff's start at
+``e27c4bd`` the first hold round did, and the resizer stopped with
+EST-0104 (inconsistent parasitics state), because the halving's new nets
+had no parasitics yet. Commit ``bc49fcc`` gives the halving an
+incremental route and a new estimate of its own before each hold round.
