@@ -58,15 +58,15 @@ drivers, the edges aligned at the pins). Phase is ``cfg_clk`` against
 ``cfg_clk`` registers); slack is the worst setup and hold of the register
 paths from one domain to the other:
 
-===========================  ===========  ===========  ===========  ===========  ===========  ===========
-Figure (ps)                  func SS      func TT      func FF      views SS     views TT     views FF
-===========================  ===========  ===========  ===========  ===========  ===========  ===========
-Phase                        +0.6         -10.0        -15.5        +4.1         -8.1         -14.4
-``clk`` to ``cfg_clk``       292.7, 38.9  479.5, 20.2  584.3, 7.7   301.2, 40.0  484.6, 21.2  587.4, 8.5
-``cfg_clk`` to ``clk``       211.9, 81.9  408.0, 47.2  509.9, 16.6  213.1, 90.4  409.0, 52.0  510.7, 19.7
-``clk`` to ``clk``           10.1, 21.2   250.8, 11.5  370.3, 4.3   10.1, 21.2   250.8, 11.5  370.2, 4.2
-``cfg_clk`` to ``cfg_clk``   838.5, 40.1  1126.6, 23.1 1277.7, 15.1 838.5, 40.1  1126.6, 23.1 1277.7, 15.1
-===========================  ===========  ===========  ===========  ===========  ===========  ===========
+===========================  ============  ============  ============  ============  ============  ============
+Figure (ps)                  func SS       func TT       func FF       views SS      views TT      views FF
+===========================  ============  ============  ============  ============  ============  ============
+Phase                        +0.6          -10.0         -15.5         +4.1          -8.1          -14.4
+``clk`` to ``cfg_clk``       292.7, 38.9   479.5, 20.2   584.3, 7.7    301.2, 40.0   484.6, 21.2   587.4, 8.5
+``cfg_clk`` to ``clk``       211.9, 81.9   408.0, 47.2   509.9, 16.6   213.1, 90.4   409.0, 52.0   510.7, 19.7
+``clk`` to ``clk``           10.1, 21.2    250.8, 11.5   370.3, 4.3    10.1, 21.2    250.8, 11.5   370.2, 4.2
+``cfg_clk`` to ``cfg_clk``   838.5, 40.1   1126.6, 23.1  1277.7, 15.1  838.5, 40.1   1126.6, 23.1  1277.7, 15.1
+===========================  ============  ============  ============  ============  ============  ============
 
 The phase lies within the specification's 8 ps at SS with and without the
 drivers, and every path between the domains meets setup and hold at every
