@@ -107,6 +107,20 @@ drivers' inputs, which is the phase that was signed off, or bring the
 ps before at FF. No single offset serves both corners, which is an open
 point of this release.
 
+The head of ``main``, which is not yet signed off, buffers each clock pin
+with the same BUFx12 inside the block, so that any driver adds about the
+same delay to both clocks. On the routed and extracted database of run
+signoff-07, which failed sign-off on other checks (run handoff-04), the
+specification's BUFx2 drivers add 36.9 ps to ``clk`` and 33.4 ps to
+``cfg_clk`` at SS, and ``cfg_clk`` reaches the registers where the
+domains meet 0.6 ps after ``clk`` with the drivers and 4.1 ps after it with
+ideal drivers and the edges aligned at the pins; at FF it is 15.5 and
+14.4 ps early. Every path between the domains meets setup and hold at SS,
+TT and FF in both cases (hold from ``clk`` to ``cfg_clk`` at least 7.7 ps,
+at FF). With that database you would align the edges at the pins and apply
+no offset; the scan inputs then need about 1 ps more delay than an ideal
+driver gives for hold at FF.
+
 Resets
 ------
 
@@ -123,7 +137,10 @@ The Liberty views model each reset's bound as a setup check against the
 synchronizer's clock pin, so they add the clock's insertion delay to it.
 Read in a top, they allow the reset 344.2 ps (``rst_n``) and 472.9 ps
 (``cfg_rst_n``) more at SS than the block's own timing (run handoff-03).
-Time the resets from the bounds above, not from the views.
+Time the resets from the bounds above, not from the views. The views of
+the head of ``main`` carry the bounds themselves (run handoff-04: 770.7 ps
+for ``cfg_rst_n`` at SS in both the block's timing without drivers and the
+views).
 
 Reset the interconnect port that serves ``m_axi_*`` with ``rst_n``, so that
 no read data is outstanding after a core reset.
@@ -169,7 +186,10 @@ the block flat from its netlist and SPEF. The AXI4-Lite handshake outputs
 ``s_axil_bvalid`` and ``s_axil_rvalid``) have short paths beside long ones,
 and can change up to 303.1 ps (SS) and 209.0 ps (FF) sooner than their views
 say (run handoff-03). For their hold, rely on the budget, which the block meets, or on flat
-timing.
+timing. The late and early views of the head of ``main`` (section Timing
+views) carry the derates and the short paths: on signoff-07's database
+every port group lay within -0.1 and 0.0 ps of the block's own timing
+(run handoff-04).
 
 AXI4 read master
 ----------------
