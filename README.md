@@ -155,13 +155,13 @@ Open:
   the inputs of those drivers. With ideal drivers and edges aligned at the
   pins, hold from `clk` to `cfg_clk` misses by 54.1 ps at SS and 18.5 ps at
   FF (handoff-03). On `main` both clock pins drive the same BUFx12 pin
-  buffer: on the tree stage's database of signoff-06 the drivers add
-  37.0 ps to `clk` and 36.8 ps to `cfg_clk` at SS, and the phase where the
-  domains meet is +2.9 ps with the drivers and +3.2 ps without them, on
-  placement estimates (`make clock-paths` figures). On the routed wires of
-  its ECO stage `cfg_clk` was 7.0 ps late and one flavor step brought it to
-  1.7 ps. No routed phase at FF or TT, and no slack of the paths between
-  the domains without drivers, has been measured yet.
+  buffer. On the routed and extracted final database of signoff-07, which
+  failed sign-off on other checks, the drivers add 36.9 ps to `clk` and
+  33.4 ps to `cfg_clk` at SS, the phase where the domains meet is +0.6 ps
+  with the drivers and +4.1 ps without them at SS (-15.5 and -14.4 ps at
+  FF), and every path between the domains meets setup and hold at SS, TT
+  and FF in both cases (handoff-04). Without drivers the scan inputs miss
+  hold at FF by 1.0 ps.
 - Release 1.0's Liberty views are nominal: its read-back (handoff-03)
   finds 28 port timings more than 10 ps from the block's own derated
   timing (up to 34.7 ps at SS on the `clk` ports, 53.9 ps on the AXI4-Lite
@@ -170,8 +170,10 @@ Open:
   early timing, and the read-back fails on any optimistic port figure and
   on a pessimistic one over 1.0 ps. On a placed trial database the four
   views equalled the block's timing at every port group, and the
-  read-back's failure demonstration failed as it should (views-01). No
-  routed database's views have been fitted or read back yet.
+  read-back's failure demonstration failed as it should (views-01). On
+  signoff-07's final database every port group of the four views lay
+  within -0.1 and 0.0 ps of the block's own timing, the read-back passed
+  and both failure demonstrations failed as they should (handoff-04).
 - The ECO's router pass over the routed block, which runs only when a
   repair changes a net, did not converge on signoff-06 (2,656 and then
   2,597 markers, each pass 23 minutes on 12 threads, then DRT-1231), so
