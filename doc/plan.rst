@@ -721,28 +721,31 @@ the mean register arrival of ``clk`` at SS and 36.8 ps to that of
 with the drivers and 3.2 ps without them.
 
 The insertion delay of ``clk`` is made up as follows, as the mean over the
-11,360 registers behind the 158 clock gates (``make clock-paths`` on the
-database of run signoff-06 after its tree stage, with wires estimated from placement, from an ideal edge at the pin):
+11,360 registers behind the 158 clock gates, from an ideal edge at the pin
+(``make clock-paths`` on the routed final database of run signoff-07 and
+its SPEF, run handoff-04; the tree stage's figures of signoff-06, which
+built the same tree, on wires estimated from placement, beside them):
 
-====================================  ========  ========
-Part                                  SS (ps)   FF (ps)
-====================================  ========  ========
-Pin buffer (``clkpin_buffer``)        25.6      14.3
-Pin net to the tree's root            18.8      18.2
-Root to the clock gates' inputs       258.1     156.2
-Clock gates (ICGx1)                   23.8      12.3
-Subtrees below the gates              96.1      56.5
-Total, gated registers                422.5     257.5
-Ungated registers (4,569)             414.9     249.5
-====================================  ========  ========
+====================================  ========  ========  ===============  ===============
+Part                                  SS (ps)   FF (ps)   SS, placement    FF, placement
+====================================  ========  ========  ===============  ===============
+Pin buffer (``clkpin_buffer``)        24.1      13.4      25.6             14.3
+Pin net to the tree's root            21.1      20.3      18.8             18.2
+Root to the clock gates' inputs       250.1     156.2     258.1            156.2
+Clock gates (ICGx1)                   22.7      11.8      23.8             12.3
+Subtrees below the gates              93.8      56.0      96.1             56.5
+Total, gated registers                411.9     257.9     422.5            257.5
+Ungated registers (4,569)             395.2     239.8     414.9            249.5
+====================================  ========  ========  ===============  ===============
 
-Most of the delay lies in the trunk above the gates, and 99.5 ps of it at
-SS is spent in the builder's own balancing buffers (``delaybuf_*``), which
-bring the shorter branches to the latency of the longest. The ungated registers take 382.8 ps from the root's input at SS.
-The pin net keeps about 18 ps at both corners, because it is wire. Each
-macro's feed buffer (a BUFx4) adds 60 to 76 ps at SS between its tree net and the
-macro's clock pin. The chip's tree must balance this delay for both
-instances (see the integration notes, section Clocks).
+Most of the delay lies in the trunk above the gates, and about 94 ps of it
+at SS is spent in the builder's own balancing buffers (``delaybuf_*``, 49 on
+the paths), which bring the shorter branches to the latency of the longest.
+The ungated registers take 364.0 ps from the root's input at SS. The pin
+net keeps about 20 ps at both corners, because it is wire. Each macro's
+feed buffer (a BUFx4) adds 59 to 70 ps at SS (30 to 36 ps at FF) between
+its tree net and the macro's clock pin. The chip's tree must balance this
+delay for both instances (see the integration notes, section Clocks).
 
 The builder cuts each gated clock's sink region into squares by area, so
 where a clock gate's registers lie on both sides of a macro, a leaf can take
@@ -816,6 +819,19 @@ On the tree stage's database of run signoff-06 the chain has 21
 BUFx2_ASAP7_75t_SL buffers, 317.2 ps at SS and 191.2 ps at FF, and
 ``cfg_clk`` is 3.2 ps after ``clk`` where the domains meet at SS and 0.5 ps
 before it at FF, from ideal edges at the pins.
+
+Routing breaks this tracking. On the routed final database of run
+signoff-07 (run handoff-04, ideal edges at the pins), the ``clk`` path to a
+register where the domains meet, nearest their mean, has 12 cells (352.6
+ps at SS) and 73.3 ps of wire, against 47.8 ps on placement estimates; the
+``cfg_clk`` path has 25 cells, 21 of them the chain (313.3 ps at SS), and
+6.5 ps of wire. The wire keeps its delay at FF (71.7 ps), so the ``clk``
+path keeps 0.65 of its SS delay and the ``cfg_clk`` path 0.60, and
+``cfg_clk``, matched to 0.4 ps at SS by the ECO stage, is 14.4 ps early at
+FF (15.5 ps with the specification's drivers). The paths between the
+domains still meet hold at FF by 7.7 ps and more. A chain that tracks
+routed wire would need wire of its own, about 60 um of M5 at this share,
+or a match that the ECO stage makes at FF as well; neither is built.
 
 The scan chains are stitched by placement before the tree, and a chain then
 crosses from one clock leaf to another every few flops, where the scan input
