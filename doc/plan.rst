@@ -830,8 +830,9 @@ path keeps 0.65 of its SS delay and the ``cfg_clk`` path 0.60, and
 ``cfg_clk``, matched to 0.4 ps at SS by the ECO stage, is 14.4 ps early at
 FF (15.5 ps with the specification's drivers). The paths between the
 domains still meet hold at FF by 7.7 ps and more. A chain that tracks
-routed wire would need wire of its own, about 60 um of M5 at this share,
-or a match that the ECO stage makes at FF as well; neither is built.
+routed wire would need about as large a share of wire delay as the ``clk``
+path (some 18% at SS), or a match that the ECO stage makes at FF as
+well; neither is built.
 
 The scan chains are stitched by placement before the tree, and a chain then
 crosses from one clock leaf to another every few flops, where the scan input
