@@ -831,7 +831,7 @@ path keeps 0.65 of its SS delay and the ``cfg_clk`` path 0.60, and
 FF (15.5 ps with the specification's drivers). The paths between the
 domains still meet hold at FF by 7.7 ps and more. A chain that tracks
 routed wire would need about as large a share of wire delay as the ``clk``
-path (some 18% at SS), or a match that the ECO stage makes at FF as
+path (17% at SS), or a match that the ECO stage makes at FF as
 well; neither is built.
 
 The scan chains are stitched by placement before the tree, and a chain then
