@@ -86,6 +86,34 @@ the judged rules; LVS passed. The own clock report gave ``cfg_clk`` 0.4 ps
 after ``clk`` where the domains meet at SS and 15.9 ps before it at FF,
 with the specification's drivers. Power and IR drop were not measured.
 
+Worst setup path
+----------------
+
+``report_checks`` at SS on the final database and SPEF, func constraints
+(read after the run, outside make), gives the sign-off command's worst
+setup path, +10.1 ps, in part::
+
+  461.8 ^ u_refiner.u_schedule.capture_shift[3]$_DFF_P_/CLK
+  530.7 ^ .../QN (SDFHx1_ASAP7_75t_L)                       68.9
+  582.7 ^ place8794/Y (BUFx2_ASAP7_75t_L)                    52.0
+  624.6 v _068347_/Y (INVx1_ASAP7_75t_R)                     41.9
+  689.2 v place8639/Y (BUFx10_ASAP7_75t_L)
+  743.2 v wire15802/Y (BUFx16f_ASAP7_75t_R), 81 loads, 62.7 fF
+  919.6 v _068675_/Y (OA211x2_ASAP7_75t_R)                  176.4
+  1195.0 ^ u_refiner.g_aligner[0].u_aligner.high_row[36]$_DFF_P_/D
+  capture clock 1236.4 ps, required 1205.0 ps
+
+The path is the aligner's select, broadcast from the schedule's capture
+shift register to 81 OA211x2 inputs, the net that the global route stage
+had split (``net8688``). The stage's later setup repair took the split
+buffer out again and drives the 81 loads from one BUFx16f; the wire to the
+far load and the OA211x2 take 176.4 ps. Release 1.0's worst setup path,
++20.8 ps, lay elsewhere. The launching register's clock arrives 461.8 ps
+after the edge and the capturing one's 347.5 ps after the next, 114 ps
+of skew against the path: the launching branch passes five of the tree
+builder's balancing buffers (``delaybuf_*``) before its clock gate, the
+capturing branch none. The next run's figure is read the same way.
+
 What followed
 -------------
 
