@@ -184,10 +184,15 @@ check_placement -verbose
 # Each further round repairs on the routes that the last one left. The routes of the repairs move the clock leaves
 # as well: signoff-07's leaf of 62.5 ps at TT was under 50 ps on the stage's first routes, and 65.7 ps on its
 # last, so each round halves the leaves over 50 ps again.
-# The halving has an incremental route of its own, since the resizer's repair must start from parasitics that
-# include the new nets (EST-0104 otherwise).
+# The halving edits the database directly, and the estimator marks those nets invalid whenever its callbacks
+# are on, which estimate_parasitics turns on and each resizer command turns off at its end. The resizer then stops
+# at its next repair with EST-0104 (inconsistent parasitics state): in the hold rounds of a make signoff, and in
+# two trials on signoff-07's global route database that halved leaves after estimate_parasitics. After a resizer
+# command it ran clean (a third trial: two rounds, 67 leaves halved, three hold repairs). So the halving follows a
+# repair_design, in an incremental route and a new estimate of its own.
 proc halve_slow_clock_leaves {max_slew} {
   if {![split_slow_clock_leaves $max_slew 0]} { return 0 }
+  repair_design
   global_route -start_incremental
   set halved [split_slow_clock_leaves $max_slew]
   detailed_placement
@@ -197,9 +202,10 @@ proc halve_slow_clock_leaves {max_slew} {
 }
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
-  halve_slow_clock_leaves 50
+  set halved [halve_slow_clock_leaves 50]
   set short [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $short]} break
+  if {![llength $short] && !$halved} break
+  if {![llength $short]} continue
   puts "Hold round $round from [format %.2f [expr {[[lindex $short 0] slack] * 1e12}]] ps"
   global_route -start_incremental
   repair_timing -hold -hold_margin 10 -verbose
