@@ -134,5 +134,15 @@ unchanged (+4.84 and +5.59 ps). In that trial no hold round repaired
 anything after the halving; in the next make signoff's start at
 ``e27c4bd`` the first hold round did, and the resizer stopped with
 EST-0104 (inconsistent parasitics state), because the halving's new nets
-had no parasitics yet. Commit ``bc49fcc`` gives the halving an
-incremental route and a new estimate of its own before each hold round.
+had no parasitics yet. Commit ``bc49fcc`` gave the halving an
+incremental route and a new estimate of its own before each hold round,
+and the same make signoff, run again from its global route stage, stopped
+with EST-0104 in the same place. Two trials on this run's global route
+database showed the cause: the estimator marks the nets of direct
+database edits invalid once ``estimate_parasitics`` has run, until a
+resizer command ends; a halving after ``estimate_parasitics`` stopped the
+next repair with EST-0104 whether the repair ran inside an incremental
+route or not, and a third trial with each halving after a
+``repair_timing`` ran clean through two rounds (26 and 41 leaves halved
+at 45 and 40 ps, three hold repairs). Commit ``2b92b38`` runs
+``repair_design`` before each halving.

@@ -25,7 +25,7 @@ whose slew its estimate misjudges (grt-10), and the next `make signoff`
 (signoff-07, at `6d2a605`) came through the ECO with no router pass, but
 failed sign-off: a split buffer and its net had one name, which broke
 the final netlist for every check that reads it, and one clock leaf
-reached 62.5 ps of clock slew at TT against 60 ps. Commits `36adf82`, `e27c4bd` and `bc49fcc` mend
+reached 62.5 ps of clock slew at TT against 60 ps. Commits `36adf82` to `2b92b38` mend
 both (distinct names, and the global route stage halves each clock leaf
 estimated over 50 ps, after its first routes and in each hold round); they are
 untried until a `make signoff` passes on them. Release 1.1 is not signed
@@ -185,7 +185,7 @@ Open:
   (`split_wide15807`), which stopped every check that reads the final
   netlist, and on one work list clock leaf at 62.5 ps of clock slew at TT
   (60 ps allowed), which the global routes had taken the long way; the
-  tree stage had estimated it at 35.8 ps at SS. Commits `36adf82`, `e27c4bd` and `bc49fcc` mend
+  tree stage had estimated it at 35.8 ps at SS. Commits `36adf82` to `2b92b38` mend
   both and are untried.
 - `cfg_clk` was matched to `clk` at SS only in release 1.0 (1.8 ps where
   the domains meet, 19.0 ps early at FF). The SLVT delay chain on `main`
