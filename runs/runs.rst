@@ -70,7 +70,7 @@ grt-10      global route  1       +5.7         not run       -4.4         not re
 views-02    views trial   1       not run      not run       not run      not run   not run      routed trial, views equal, PASS
 signoff-07  sign-off      1       +10.1        0             +4.3         0         0 (DR)       FAIL: a name, clock slew 62.5
 handoff-04  read-back     1       not run      not run       not run      not run   not run      signoff-07's views, PASS; phase
-grt-11      global route  1       -2.2         not read      +10.0        not read  not run      10 leaves halved, 0 slew pins
+grt-11      global route  1       -2.2         -2.2          +10.0        not read  not run      10 leaves halved, 0 slew pins
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.

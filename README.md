@@ -28,8 +28,10 @@ the final netlist for every check that reads it, and one clock leaf
 reached 62.5 ps of clock slew at TT against 60 ps. Commits `36adf82` to `2b92b38` mend
 both (distinct names, and the global route stage halves each clock leaf
 estimated over 50 ps, after its first routes and in each hold round); they are
-untried until a `make signoff` passes on them. Release 1.1 is not signed
-off. The views were fitted and
+untried until a `make signoff` passes on them; the global route stage ran
+through with them (grt-11: no clock leaf over 50 ps, no pin over the slew
+limit, setup -2.15 ps and hold +10.01 ps on its estimates). Release 1.1 is
+not signed off. The views were fitted and
 read back on a placed and a routed trial database (views-01, views-02).
 The figures below are therefore those of release 1.0.
 
