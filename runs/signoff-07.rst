@@ -103,11 +103,13 @@ setup path, +10.1 ps, in part::
   1195.0 ^ u_refiner.g_aligner[0].u_aligner.high_row[36]$_DFF_P_/D
   capture clock 1236.4 ps, required 1205.0 ps
 
-The path is the aligner's select, broadcast from the schedule's capture
-shift register to 81 OA211x2 inputs, the net that the global route stage
-had split (``net8688``). The stage's later setup repair took the split
-buffer out again and drives the 81 loads from one BUFx16f; the wire to the
-far load and the OA211x2 take 176.4 ps. Release 1.0's worst setup path,
+The path is an aligner select, broadcast from the schedule's capture
+shift register to 81 OA211x2 inputs (net ``net15797``, driven by
+``wire15802``, a BUFx16f that a repair after the split inserted; the
+database does not say which). The global route stage's split did not
+touch this net, whose slew stayed under its 240 ps threshold; it split
+``net8688``, whose far 41 loads hang on ``split_wide15807``. The wire to
+the far load and the OA211x2 take 176.4 ps. Release 1.0's worst setup path,
 +20.8 ps, lay elsewhere. The launching register's clock arrives 461.8 ps
 after the edge and the capturing one's 347.5 ps after the next, 114 ps
 of skew against the path: the launching branch passes five of the tree
