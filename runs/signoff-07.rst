@@ -109,8 +109,8 @@ shift register to 81 OA211x2 inputs (net ``net15797``, driven by
 database does not say which). The global route stage's split did not
 touch this net, whose slew stayed under its 240 ps threshold; it split
 ``net8688``, whose far 41 loads hang on ``split_wide15807``. The wire to
-the far load and the OA211x2 take 176.4 ps. Release 1.0's worst setup path,
-+20.8 ps, lay elsewhere. The launching register's clock arrives 461.8 ps
+the far load and the OA211x2 take 176.4 ps. Release 1.0's worst setup path
+(+20.8 ps) was not read for comparison. The launching register's clock arrives 461.8 ps
 after the edge and the capturing one's 347.5 ps after the next, 114 ps
 of skew against the path: the launching branch passes five of the tree
 builder's balancing buffers (``delaybuf_*``) before its clock gate, the
