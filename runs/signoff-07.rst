@@ -15,7 +15,7 @@ Stages
 
 Times from the logs' write times::
 
-  synthesis to scan                  2 min
+  synthesis to scan                  2 min 40 s
   global placement                   6 min 10 s
   detailed placement                 1 min 20 s
   clock trees                        6 min
