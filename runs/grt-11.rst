@@ -29,6 +29,11 @@ Pins over the slew limit               21 (up to 349.4)    0
 Clock leaves over 50 ps                13 (up to 65.7)     0
 =====================================  ==================  ==================
 
+Only one endpoint lay below zero on the stage's final estimates
+(``report_checks`` at SS on ``global_route.odb``, read after the stage):
+the request unit's ``product_high[14]`` at -2.15 ps; the next were the row
+schedule's ``group[1]`` at +5.12 ps and ``product_low[15]`` at +5.60 ps.
+
 The shift-mode stage after it added 7 hold buffers and 10 slew buffers and
 ended at +9.91 ps of hold. Setup ended 2.15 ps short on the estimates,
 7 ps below signoff-07's stage; the extracted wires of signoff-07 gave
