@@ -25,15 +25,17 @@ whose slew its estimate misjudges (grt-10), and the next `make signoff`
 (signoff-07, at `6d2a605`) came through the ECO with no router pass, but
 failed sign-off: a split buffer and its net had one name, which broke
 the final netlist for every check that reads it, and one clock leaf
-reached 62.5 ps of clock slew at TT against 60 ps. Commits `36adf82` to `2b92b38` mend
-both (distinct names, and the global route stage halves each clock leaf
-estimated over 50 ps, after its first routes and in each hold round); they are
-untried until a `make signoff` passes on them; the global route stage ran
-through with them (grt-11: no clock leaf over 50 ps, no pin over the slew
-limit, setup -2.15 ps and hold +10.01 ps on its estimates). Release 1.1 is
-not signed off. The views were fitted and
-read back on a placed and a routed trial database (views-01, views-02).
-The figures below are therefore those of release 1.0.
+reached 62.5 ps of clock slew at TT against 60 ps. Commits `36adf82` to
+`2b92b38` mend both (distinct names, and the global route stage halves
+each clock leaf estimated over 50 ps, after its first routes and in each
+hold round); they are untried until a `make signoff` passes on them. The
+global route stage ran through with them (grt-11: no clock leaf over 50
+ps, no pin over the slew limit, setup -2.15 ps and hold +10.01 ps on its
+estimates). Release 1.1 is not signed off. signoff-07's views were read
+back in a top: every port group within -0.1 and 0.0 ps of the block's own
+timing, and the phase where the domains meet +0.6 ps with the
+specification's drivers and +4.1 ps without them at SS (handoff-04). The
+figures below are those of release 1.0.
 
 Release 1.0 was built on one machine, three times in one clone (signoff-04)
 and once in a fresh clone (signoff-05), and those builds repeated each
