@@ -7,8 +7,9 @@ clone whose stages up to the clock trees had been built from an empty
 build folder at commit ``e27c4bd`` (their inputs are the same at both
 commits). Two earlier starts of the stage in that clone, at ``e27c4bd``
 and ``bc49fcc``, had stopped in the first hold round with EST-0104 (see
-signoff-07). The make signoff goes on to detailed routing; its later
-stages are not part of this record.
+signoff-07). The make signoff went on to detailed routing, which ended with 0 markers
+after 7 iterations (26,464, 3,114, 1,991, 41, 2, 2, 0) in about 1 hour 45
+minutes on 14 threads; its later stages are not part of this record.
 
 ``build/flow/logs/global_route.log``: before repair, -117.52 ps of setup
 and -40.33 ps of hold, as in signoff-07. The stage split 6 wide nets
