@@ -9,7 +9,13 @@ commits). Two earlier starts of the stage in that clone, at ``e27c4bd``
 and ``bc49fcc``, had stopped in the first hold round with EST-0104 (see
 signoff-07). The make signoff went on to detailed routing, which ended with 0 markers
 after 7 iterations (26,464, 3,114, 1,991, 41, 2, 2, 0) in about 1 hour 45
-minutes on 14 threads; its later stages are not part of this record.
+minutes on 14 threads. Its ECO stage found the routed block at +13.6 ps
+of setup at SS and -3.5 ps of hold at FF in func mode; after three clock
+flavor steps for the port register skew (33.6 ps), one for ``cfg_clk``
+(0.4 ps) and 13 hold swaps, one hold endpoint was still short, and the
+stage's hold repair inserted one buffer, which started the router pass
+over the routed block that did not converge on signoff-06. The session
+ended in that pass.
 
 ``build/flow/logs/global_route.log``: before repair, -117.52 ps of setup
 and -40.33 ps of hold, as in signoff-07. The stage split 6 wide nets
