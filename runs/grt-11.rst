@@ -14,8 +14,8 @@ of setup at SS and -3.5 ps of hold at FF in func mode; after three clock
 flavor steps for the port register skew (33.6 ps), one for ``cfg_clk``
 (0.4 ps) and 13 hold swaps, one hold endpoint was still short, and the
 stage's hold repair inserted one buffer, which started the router pass
-over the routed block that did not converge on signoff-06. The session
-ended in that pass.
+over the routed block that did not converge on signoff-06. The pass was
+still running when this record was written.
 
 ``build/flow/logs/global_route.log``: before repair, -117.52 ps of setup
 and -40.33 ps of hold, as in signoff-07. The stage split 6 wide nets
