@@ -30,7 +30,7 @@ module occ_config
   output logic          start_toggle,
   input  logic          done_toggle,
   input  logic          core_busy,
-  input  logic          axi_error_flag,
+  input  logic          axi_error_toggle,
   input  logic [31:0]   cycle_count,
   input  logic [31:0]   band_block_count,
   input  logic [31:0]   tile_fetch_count
@@ -122,9 +122,8 @@ module occ_config
   // Crossing state
   logic done_seen;
   logic axi_error_seen;
-  logic receive_hold;
   logic done_event;
-  logic axi_error_rise;
+  logic axi_error_event;
 
   // Register words
   logic status_busy;
@@ -186,15 +185,16 @@ module occ_config
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
 
-  // Receive the core's done toggle and error level
+  // Receive the core's done and error toggles
+  // Both senders are reset by the configuration reset alone, so only that reset masks an event.
+  // An event raised before a core reset began is still taken during that reset.
   always_ff @(posedge cfg_clk) begin
     done_seen <= done_toggle;
-    axi_error_seen <= axi_error_flag;
+    axi_error_seen <= axi_error_toggle;
   end
 
-  assign receive_hold = cfg_reset || core_reset;
-  assign done_event = done_toggle != done_seen && !receive_hold;
-  assign axi_error_rise = axi_error_flag && !axi_error_seen && !receive_hold;
+  assign done_event = done_toggle != done_seen && !cfg_reset;
+  assign axi_error_event = axi_error_toggle != axi_error_seen && !cfg_reset;
 
   // Hold BUSY from the start write until DONE is set. The pending start covers the time until the
   // core is busy, a core reset included, and the core's busy level covers the frame.
@@ -271,7 +271,7 @@ module occ_config
       end
       start_pending <= (start_write && !status_busy) || (start_pending && !core_busy);
       status_done <= (status_done && !done_clear) || done_event;
-      status_axi_error <= (status_axi_error && !axi_error_clear) || axi_error_rise;
+      status_axi_error <= (status_axi_error && !axi_error_clear) || axi_error_event;
       status_start_ignored <= (status_start_ignored && !start_ignored_clear) || (start_write && status_busy);
     end
   end

@@ -17,7 +17,7 @@ module occ_frame
   input  logic          refine_done,
   input  logic          tile_fetch_event,
   input  logic          axi_error_event,
-  output logic          axi_error_flag,
+  output logic          axi_error_toggle,
   output logic [31:0]   cycle_count,
   output logic [31:0]   band_block_count,
   output logic [31:0]   tile_fetch_count
@@ -25,6 +25,8 @@ module occ_frame
 
   logic start_seen;
   logic cfg_reset_seen;
+  logic axi_error_pending;
+  logic axi_error_flipped;
   logic start_event;
   logic config_clk;
 
@@ -57,13 +59,29 @@ module occ_frame
     end
   end
 
-  // Reset the done toggle with the configuration domain, which always sees its own reset, so
-  // that a core reset of any length leaves both sides of the crossing equal.
+  // Reset the status toggles with the configuration domain only. A core reset then leaves both
+  // sides of the crossing equal, and an event raised just before it still reaches STATUS.
   always_ff @(posedge clk) begin
     if (cfg_reset) begin
       done_toggle <= 1'b0;
     end else if (frame_done) begin
       done_toggle <= !done_toggle;
+    end
+  end
+
+  // Flip the error toggle at most every other cycle, so that each flip lasts over a cfg_clk
+  // edge. An error response in the cycle after a flip waits in the pending flag.
+  always_ff @(posedge clk) begin
+    if (cfg_reset) begin
+      axi_error_toggle <= 1'b0;
+      axi_error_pending <= 1'b0;
+      axi_error_flipped <= 1'b0;
+    end else begin
+      axi_error_flipped <= (axi_error_event || axi_error_pending) && !axi_error_flipped;
+      if ((axi_error_event || axi_error_pending) && !axi_error_flipped) begin
+        axi_error_toggle <= !axi_error_toggle;
+      end
+      axi_error_pending <= (axi_error_event || axi_error_pending) && axi_error_flipped;
     end
   end
 
@@ -85,7 +103,6 @@ module occ_frame
       cycle_count <= 32'd0;
       band_block_count <= 32'd0;
       tile_fetch_count <= 32'd0;
-      axi_error_flag <= 1'b0;
     end else begin
       if (busy) begin
         cycle_count <= cycle_count + 32'd1;
@@ -95,9 +112,6 @@ module occ_frame
       end
       if (tile_fetch_event) begin
         tile_fetch_count <= tile_fetch_count + 32'd1;
-      end
-      if (axi_error_event) begin
-        axi_error_flag <= 1'b1;
       end
     end
   end

@@ -79,7 +79,7 @@ module yildun_occ
   logic start_toggle;
   logic done_toggle;
   logic core_busy;
-  logic axi_error_flag;
+  logic axi_error_toggle;
   logic [31:0] cycle_count;
   logic [31:0] band_block_count;
   logic [31:0] tile_fetch_count;
@@ -115,7 +115,7 @@ module yildun_occ
     .start_toggle     (start_toggle),
     .done_toggle      (done_toggle),
     .core_busy        (core_busy),
-    .axi_error_flag   (axi_error_flag),
+    .axi_error_toggle (axi_error_toggle),
     .cycle_count      (cycle_count),
     .band_block_count (band_block_count),
     .tile_fetch_count (tile_fetch_count)
@@ -136,7 +136,7 @@ module yildun_occ
     .refine_done      (refine_done),
     .tile_fetch_event (tile_fetch_event),
     .axi_error_event  (axi_error_event),
-    .axi_error_flag   (axi_error_flag),
+    .axi_error_toggle (axi_error_toggle),
     .cycle_count      (cycle_count),
     .band_block_count (band_block_count),
     .tile_fetch_count (tile_fetch_count)
