@@ -81,6 +81,13 @@ swap_clock_flavors_for_setup 5 5
 swap_flavors_for_slew 10
 swap_flavors_for_hold 5 20
 
+# Slow the paths still short of hold with less setup kept
+# A hold buffer left by the swaps splits a routed net and starts the router's pass over the whole block, which did
+# not converge on grt-11's database for one buffer. A second round keeps 8 ps of setup, which the sign-off command's
+# figure has matched to within 0.1 ps on this stage's database (signoff-02).
+swap_flavors_for_hold 0 8
+report_hold_misses 0
+
 # Route changed nets again on the existing routes
 foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.4 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment

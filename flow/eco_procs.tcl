@@ -202,6 +202,23 @@ proc swap_flavors_for_hold {margin reserve} {
   return $swaps
 }
 
+# List the endpoints short of hold at the fast corner, with the flavor of each cell on the path
+proc report_hold_misses {margin} {
+  set path_ends [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  puts "Hold endpoints under $margin ps after the swaps: [llength $path_ends]"
+  foreach path_end $path_ends {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      lappend cells "[get_full_name $inst] [get_property $inst ref_name] [format %.1f [cell_setup_slack $inst]]"
+    }
+    puts [format "  %s %.1f ps: %s" [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
+      [join $cells ", "]]
+  }
+}
+
 # Least hold slack on any pin of a cell, in ps
 proc cell_hold_slack {inst} {
   set slacks {}
