@@ -167,11 +167,15 @@ module occ_axi_read
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_fetch_event <= 1'b0;
-      axi_error_event <= 1'b0;
     end else begin
       tile_fetch_event <= m_axi_arvalid && m_axi_arready && m_axi_arid == ID_TILE;
-      axi_error_event <= beat_valid && beat_resp != 2'b00;
     end
+  end
+
+  // Keep the error pulse out of the core reset, so that a beat accepted at the edge where the synchronized
+  // reset begins still reaches STATUS. beat_valid is reset, so the pulse is known one edge later.
+  always_ff @(posedge clk) begin
+    axi_error_event <= beat_valid && beat_resp != 2'b00;
   end
 
 endmodule
