@@ -12,7 +12,10 @@ database by the make targets in section Hand-off files. Section Timing
 views describes the late and early views that the head of the repository
 writes; release 1.0 wrote one nominal view for each corner
 (``yildun_occ_slow.lib`` and ``yildun_occ_fast.lib``), whose margins
-sections Resets and Port budgets give.
+sections Resets and Port budgets give. The SRAM macros have a typical view
+only (0.7 V, 25 C), which the constraints read at SS and FF with a 10%
+derate, so every slack, power and IR drop figure in these notes is an
+estimate.
 
 Instances
 ---------
@@ -151,9 +154,10 @@ Port budgets
 Every port outside the clocks and resets has an input or output delay on
 its clock, counted from that clock's mean register arrival. The budget is
 the part of the period that your side of the path may take, with a minimum
-delay of 0 on both sides. The block meets the budgets with the slack below,
-at the worst port of each group (OpenSTA on the database and SPEF of
-signoff-05 in func mode, ``scripts/port_timing.tcl`` in run handoff-03):
+delay of 0 on both sides. The block meets the budgets with the estimated
+slack below, at the worst port of each group (OpenSTA on the database and
+SPEF of signoff-05 in func mode, ``scripts/port_timing.tcl`` in run
+handoff-03):
 
 ==================================  ======  ===========  ===========  ==============  =============
 Ports                               Edge    Clock        Budget (ps)  Setup slack,    Hold slack,
@@ -275,17 +279,18 @@ The offset of the straps against the block is free.
 
 The static drop limit of 3% per rail is shared: 1.5% for the block, from
 the M8 crossings down to the cells, and 1.5% for the chip's M8 and M9 grid
-and bumps. Fed at those crossings, the block drops:
+and bumps. Fed at those crossings, the block drops by estimate:
 
 ======  ===================  ==========  ==========
-Rail    Static drop          Limit       Run
+Rail    Static drop,         Limit       Run
+        estimate
 ======  ===================  ==========  ==========
 VDD     0.957% (6.70 mV)     1.5%        signoff-05
 VSS     0.662% (4.63 mV)     1.5%        signoff-05
 ======  ===================  ==========  ==========
 
 The sign-off IR check runs on the routed database at the workload's power
-(77.89 mW at the typical corner in run signoff-05), fed at the crossings listed
+(an estimated 77.89 mW at the typical corner in run signoff-05), fed at the crossings listed
 in ``signoff/power_sources.toml``. ``scripts/power_sources.tcl`` writes that
 file from the final database for a 21.6 um pitch at the offset with the
 largest drop found on the placed database (``make power-sources``).
@@ -321,7 +326,7 @@ one clock domain and at most 800 flops long, shifted at up to 250 MHz with
 ``scan_out`` is 0 while ``scan_en`` is 0. ``test_mode`` bypasses the reset
 synchronizers, so the resets are driven directly from ``rst_n`` and
 ``cfg_rst_n`` in test. Shift mode meets hold at every corner in run signoff-05
-(+19.4 ps at SS, +11.4 ps at TT, +5.0 ps at FF), the resets included.
+(estimates +19.4 ps at SS, +11.4 ps at TT, +5.0 ps at FF), the resets included.
 
 Hand-off files
 --------------

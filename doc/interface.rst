@@ -77,8 +77,11 @@ a vector row has been issued, the rest of the row is waiting, so at most 16
 tile bursts are issued between two bursts of one row.
 
 Out of reset, ``m_axi_rready`` is high except in the cycle after an accepted
-ID 0 beat, when the beat's second row-buffer word is written. It is low while
-``clk``'s reset is asserted and in the first cycle after it. An error response does not stop
+ID 0 beat, when the beat's second row-buffer word is written. It falls at the
+third ``clk`` edge after ``rst_n`` falls, the first edge at which the
+synchronized reset acts, so a beat can still be accepted at that edge. That
+beat is dropped with the reset. ``m_axi_rready`` then stays low while the
+reset is asserted and in the first cycle after it. An error response does not stop
 the frame. The beat's data is used as returned and ``STATUS.AXI_ERROR`` is
 set.
 
@@ -125,8 +128,11 @@ Offset   Name                Access  Reset        Fields
 0x068    LUMA_BASE_B_LO      RW      0x00000000   bits 31:8 of frame B's luma base
 0x06C    LUMA_BASE_B_HI      RW      0x00000000
 0x070    LUMA_PITCH          RW      0x00000000   bits 23:8 bytes from one tile row to the next
-0x080    CYCLES              RO      0x00000000   ``clk`` cycles from start to the last label word
-                                                  of the last frame, or so far
+0x080    CYCLES              RO      0x00000000   ``clk`` cycles from the edge that accepts the
+                                                  start write (for a start kept through a core
+                                                  reset, from the second ``clk`` edge after
+                                                  ``rst_n`` rises) to the edge that transfers the
+                                                  last label word, or so far
 0x084    BAND_BLOCKS         RO      0x00000000   band blocks refined in the last frame
 0x088    TILE_FETCHES        RO      0x00000000   tile bursts issued in the last frame
 =======  ==================  ======  ===========  ==============================================
@@ -140,24 +146,45 @@ Starting a frame
   ``IRQ_ENABLE`` are both 1. Write 1 to ``DONE`` to clear it.
 
 Counters
-  The three counters are cleared at each start and by the configuration
-  reset, and count on ``clk``.
+  The three counters count on ``clk`` and are cleared at each start and by
+  either reset. After a configuration reset during a frame they count the
+  rest of the frame, ``CYCLES`` from the ``clk`` edge before the reset's
+  synchronized release.
 
 After a configuration reset
   A frame that was running goes on. ``STATUS.BUSY`` reads 1 until it ends,
-  a start written meanwhile is ignored and sets ``START_IGNORED``, and the
-  frame's end sets ``DONE``.
+  and a start written meanwhile is ignored and sets ``START_IGNORED``. The
+  reset clears the status bits, and events up to its synchronized release,
+  the second ``cfg_clk`` edge after ``cfg_rst_n`` rises, set none. A running
+  frame whose last label word is transferred before that edge reads
+  ``BUSY`` 0 afterwards and sets no ``DONE``. One whose last word is
+  transferred at that edge or later sets ``DONE`` and, if enabled again,
+  ``cfg_irq``. After a configuration reset, read ``BUSY``, not ``DONE``, to
+  learn whether the frame has ended.
 
 Around a core reset
-  The slave's ready outputs are low from the first ``cfg_clk`` edge at which
-  the synchronized core reset is seen until the first edge after it ends. A
-  start accepted at the edge at which the core reset begins is kept, and the
-  frame runs once the reset ends, so ``BUSY`` stays 1 and ``DONE`` follows as
-  for any other start. A reset of ``clk`` alone abandons a running frame
-  without setting ``DONE``. Because ``rst_n`` passes a two-flop synchronizer, a
-  start accepted in the two ``clk`` cycles after ``rst_n`` falls, before the
-  synchronized reset begins, is treated as a start just before the reset: the
-  frame is abandoned, ``BUSY`` reads 0 afterwards and no ``DONE`` follows.
+  Because ``rst_n`` passes a two-flop synchronizer, the synchronized core
+  reset begins at the second ``clk`` edge after ``rst_n`` falls and ends at
+  the second ``clk`` edge after it rises. The slave's ready outputs are low
+  from the first ``cfg_clk`` edge at which the synchronized core reset is
+  seen until the first edge after it ends. A reset of ``clk`` alone abandons
+  a running frame without setting ``DONE``.
+
+  A frame whose last label word has been transferred sets ``DONE``, and
+  every accepted error response sets ``AXI_ERROR``, also when the word or
+  the response is transferred at the first or second ``clk`` edge after
+  ``rst_n`` falls. You read both bits after the reset. At the third edge
+  ``lbl_valid`` and ``m_axi_rready`` fall, and a word or beat transferred
+  at that edge sets neither bit.
+
+  A start accepted at the first ``clk`` edge after ``rst_n`` falls is
+  abandoned with the frame, so ``BUSY`` reads 0 afterwards and no ``DONE``
+  follows. One accepted at a later edge, up to the one at which the ready
+  outputs fall, is kept and runs once the reset ends, so ``BUSY`` stays 1 and
+  ``DONE`` follows as for any other start. A configuration reset whose
+  synchronized assertion, the second ``cfg_clk`` edge after ``cfg_rst_n``
+  falls, comes no later than the end of the core reset drops the kept
+  start. ``BUSY`` then reads 0 and no frame runs.
 
 Where requests meet
 -------------------
@@ -167,8 +194,11 @@ Case                                        Outcome
 ==========================================  ===========================================================
 Start written while ``BUSY`` is 1           ignored, ``STATUS.START_IGNORED`` is set
 Start written while ``clk``'s reset is on   not accepted: the slave's ready outputs are low
-Start accepted at the edge the core reset    kept, and run when the reset ends
-begins
+Start accepted at the first ``clk`` edge     abandoned with the frame, ``BUSY`` 0 afterwards
+after ``rst_n`` falls
+Start accepted at a later edge, up to the    kept, and run when the reset ends
+one at which the ready outputs fall
+W1C of ``AXI_ERROR`` during a frame          every later error response sets it again
 Write and read of one register in the       the read returns the value from before the write
 same ``cfg_clk`` cycle
 W1C write in the cycle a status event       the event wins and the bit stays set

@@ -438,24 +438,40 @@ Reset of ``clk`` alone
   while the synchronized core reset is asserted, as seen through a register
   on ``cfg_clk``, so a start written then is not accepted. That register
   keeps the ports' paths within one ``cfg_clk`` period. A start accepted at
-  the one edge where the core reset has begun but is not yet seen is kept by
-  the core's start receiver, which holds its value during a core reset, and
-  runs when the reset ends. ``STATUS.BUSY`` reads 0 after the reset unless
-  such a start is pending, and no done event or interrupt is raised for the
-  abandoned frame.
+  the first ``clk`` edge after ``rst_n`` falls is abandoned with the frame.
+  One accepted at a later edge, up to the one at which the ready outputs
+  fall, is kept by the core's start receiver, which holds its value during a
+  core reset, and runs once the reset ends. ``STATUS.BUSY`` reads 0 after
+  the reset unless such a start is pending, and no done event or interrupt
+  is raised for the abandoned frame. A last label word transferred, or an
+  error response accepted, up to the second ``clk`` edge after ``rst_n``
+  falls, where the synchronized core reset begins, sets its status bit
+  through the reset.
 
 Reset of ``cfg_clk`` alone
   The registers return to their reset values and the AXI4-Lite slave accepts
   nothing while the reset is asserted. A running frame finishes on the
-  configuration that the core copied at its start. Its completion after the
-  reset sets ``STATUS.DONE`` and, if enabled again, ``cfg_irq``.
+  configuration that the core copied at its start. Events up to the
+  synchronized release, the second ``cfg_clk`` edge after ``cfg_rst_n``
+  rises, set no status bit. A frame whose last label word is transferred
+  before that edge reads ``STATUS.BUSY`` 0 afterwards and sets no
+  ``STATUS.DONE``. One whose last word is transferred at that edge or later
+  sets ``STATUS.DONE`` and, if enabled again, ``cfg_irq``.
 
-While either reset is asserted, the receiving register of each toggle
-crossing loads the sender's value, so no event is raised on either side. The
-one exception is the start receiver on ``clk``, which loads the sender's
-value during a configuration reset but holds during a core reset, so that a
-start accepted as the core reset begins is not lost. It cannot raise a
-spurious start, because the sender changes only on an accepted start.
+The status events cross from ``clk`` to ``cfg_clk`` as two toggles, done
+and error, whose senders only the configuration reset resets. Their
+receivers mask an event only during the configuration reset, so an event
+raised before a core reset still sets its bit. The error toggle flips at
+most every other ``clk`` cycle, and an error response in between waits in a
+pending flag. Every flip therefore lasts over a ``cfg_clk`` edge, and
+outside the resets every error response sets ``STATUS.AXI_ERROR``, also
+after a W1C of it in the same frame. The start receiver on ``clk`` loads the
+sender's value during a configuration reset but holds during a core reset,
+so that a start accepted as the core reset begins is not lost. When both
+are asserted, the configuration reset wins. One whose synchronized
+assertion comes no later than the end of the synchronized core reset drops
+the kept start, and no frame runs. The receiver cannot raise a spurious
+start, because the sender changes only on an accepted start.
 
 Modes and scan
 --------------

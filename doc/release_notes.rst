@@ -18,11 +18,14 @@ Read-back of the views in a top                             28 port timing      
                                                             misses, listed
 ==========================================================  ==================  ==========
 
-The block meets setup at SS by 20.8 ps and hold at FF by 5.0 ps in both
-modes, with 0 router markers, 0 DRC markers in the judged rules, no LVS
-short or open, 0.957% of static drop on VDD and 77.89 mW on the workload
-at TT. The workload runs at 9.56 cycles a block against 27. The README
-gives every target with its figure.
+The block meets setup at SS by an estimated 20.8 ps and hold at FF by an
+estimated 5.0 ps in both modes, with 0 router markers, 0 DRC markers in the
+judged rules, no LVS short or open, an estimated 0.957% of static drop on
+VDD and an estimated 77.89 mW on the workload at TT. The SRAM macros have a
+typical view only (0.7 V, 25 C), which the constraints read at SS and FF
+with a 10% derate, so every slack, power and drop figure in these notes is
+an estimate. The workload runs at 9.56 cycles a block against 27. The
+README gives every target with its figure.
 
 You receive the hand-off files that the integration notes list (section
 Hand-off files), built by ``make signoff`` or ``make views`` from this
@@ -55,7 +58,7 @@ machine of the same kind, with the same 14 threads, also gave SIGNOFF PASS
 with 29 checks, but its detailed router took nine iterations instead of
 seven (756,633 um of wire against 756,749), and its sign-off figures moved
 a little: func setup +20.2 ps at SS, hold +19.9 ps at SS and +5.0 ps at
-FF, clock slew 50.1 ps at TT, port register skew of ``clk`` 38.0 ps at SS,
+FF (estimates), clock slew 50.1 ps at TT, port register skew of ``clk`` 38.0 ps at SS,
 and 73 hold swaps in the ECO. The detailed router's result can differ
 between machines at the same thread count.
 

@@ -66,7 +66,9 @@ routed by route-11 and mended by eco-05) or from the project's own scripts
 on its final database, unless the row names another run. signoff-05, one
 `make signoff` at commit `7c51cd4`, gave the same figures, the sign-off
 report's and `runs/signoff.csv` included. The runs before them (signoff-02,
-signoff-03) are in `runs/`.
+signoff-03) are in `runs/`. The slack, power and IR drop figures marked as
+estimates rest on the SRAM macros' typical-only views (0.7 V, 25 C), which
+the constraints read at SS and FF with a 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,18 +76,18 @@ signoff-03) are in `runs/`.
 | 120 Hz, 3,840-pixel stripe | 27 cycles a block | 9.56 | as above |
 | 120 Hz, 4,096-pixel stripe | 25.8 cycles a block | 9.56 | as above |
 | Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal, 0 errors over 34,980 cycles: 168 label words in three frames, `lbl_ready` low on 4,616 cycles, a word held on 603; the same run passes on the final netlist at four seeds | signoff-04's bench and gatesim, `+test=backpressure` |
-| Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | SS +20.8 ps, TT +183.7 ps, FF +257.2 ps | signoff-04 |
-| Stall path, single cycle with no exception | slack at least 0 | every stall path met, smallest slack in the report +35.2 ps (setup +39.9 ps at SS, hold +41.7 ps at FF); no exception touches them | signoff-04's database and SPEF, `scripts/stall_path.tcl` |
-| Hold, func, 8 ps uncertainty | slack at least 0 | SS +19.4 ps, TT +11.4 ps, FF +5.0 ps | signoff-04 |
-| Scan shift at 250 MHz | slack at least 0 | setup +1,810.6 ps or more; hold SS +19.4 ps, TT +11.4 ps, FF +5.0 ps | signoff-04 |
+| Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | estimate: SS +20.8 ps, TT +183.7 ps, FF +257.2 ps | signoff-04 |
+| Stall path, single cycle with no exception | slack at least 0 | estimate: every stall path met, smallest slack in the report +35.2 ps (setup +39.9 ps at SS, hold +41.7 ps at FF); no exception touches them | signoff-04's database and SPEF, `scripts/stall_path.tcl` |
+| Hold, func, 8 ps uncertainty | slack at least 0 | estimate: SS +19.4 ps, TT +11.4 ps, FF +5.0 ps | signoff-04 |
+| Scan shift at 250 MHz | slack at least 0 | estimate: setup +1,810.6 ps or more; hold SS +19.4 ps, TT +11.4 ps, FF +5.0 ps | signoff-04 |
 | Clock trees | clock slew 60 ps at TT; port registers within 44.4 ps of the mean arrival | clock slew 48.9 ps at TT; port register skew of `clk` 37.7 ps at SS, 36.2 ps at TT, 36.5 ps at FF; `clk` skew 139.4 ps; `clk` registers 515.4 ps mean latency at SS (290.0 ps at FF); macros' clock pins 400.2 to 515.8 ps at SS | signoff-04, `scripts/clock_report.tcl` |
 | AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two; `cfg_clk` within 8 ps of `clk` where the domains meet, at SS | generated clock in the constraints; `cfg_clk` 1.8 ps after `clk` where the domains meet at SS (19.0 ps before it at FF) | signoff-04's database, `scripts/clock_report.tcl` |
 | Slew and capacitance | 320 ps, Liberty's capacitance limits | 0 pins over at SS, TT and FF; worst 316.6 ps at SS, 14.3 fF | signoff-04 |
 | Cells | about 49,000 planned, 98,000 ceiling | 77,794 placed with taps; 62,204 logic cells, buffers and ties aside; 67,125 after synthesis | signoff-04 |
 | SLVT share | at most 28% of cells | 6.61% of 77,794 standard cells | signoff-04's database, `scripts/design_figures.tcl` |
 | Outline | die at most 46,100 um2, aspect 1.595 to 1.605, 54% starting utilisation | die 271.296 x 169.560 um (46,000.9 um2), 1.60000:1; starting utilisation 54.09% (place-06), 57.8% after routing | signoff-04 |
-| Power | | 77.89 mW on the workload at TT | signoff-04 |
-| Static IR drop | 1.5% per rail (block's share of 3%) | VDD 0.957%, VSS 0.662%, fed at the M8 crossings | signoff-04 |
+| Power | | estimate: 77.89 mW on the workload at TT | signoff-04 |
+| Static IR drop | 1.5% per rail (block's share of 3%) | estimate: VDD 0.957%, VSS 0.662%, fed at the M8 crossings | signoff-04 |
 | Routing layers | signals M2 to M7, M8 and M9 left to the chip | M2 to M7, 756,749 um, 906,532 vias; 0 router markers, 0 shorts, 0 opens, 0 antenna violations | route-11, signoff-04 |
 | DRC (kit deck) | no marker | 0 markers in 258 rules on 96 of 476 windows (48,054 in the 15 rules that stock blocks break too, not judged) | signoff-04 |
 | LVS (trace of the GDS) | every pin on its net | 0 shorts, 0 of 80,051 nets open | signoff-04 |
