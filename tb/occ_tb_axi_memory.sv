@@ -43,6 +43,10 @@ module occ_tb_axi_memory
   int head[2] = '{-1, -1};
   int chosen = -1;
   longint unsigned word_key;
+  bit single_error = 0;
+
+  // One error response, on the next beat taken at a clk edge of this cycle parity, then none (-1)
+  int single_error_parity = -1;
 
   initial begin
     arready = 1'b0;
@@ -261,7 +265,14 @@ module occ_tb_axi_memory
           end
           rid <= {memory_rid_upper_random ? random_percent(STREAM_MEMORY, 50) : 1'b0, 1'(burst_id[chosen])};
           rlast <= burst_next[chosen] == burst_beats[chosen] - 1;
-          if (random_percent(STREAM_MEMORY, memory_error_percent)) begin
+
+          // A beat presented now is taken at the next edge, or one later after a taken vector beat
+          single_error = single_error_parity >= 0 &&
+                         (cycle + (accepted_vector_beat ? 2 : 1)) % 2 == longint'(single_error_parity);
+          if (single_error) begin
+            single_error_parity = -1;
+          end
+          if (random_percent(STREAM_MEMORY, memory_error_percent) || single_error) begin
             rresp <= 2'b10;
             error_beats++;
           end else begin

@@ -107,6 +107,18 @@ module yildun_occ_tb
   int shift_total_a[16] = '{default: 0};
   int shift_total_b[16] = '{default: 0};
 
+  // Status events seen at the ports
+  bit cfg_edge_next = 0;
+  logic [1:0] core_reset_n_sampled = 2'b00;
+  int last_words_taken = 0;
+  int last_words_offered = 0;
+  realtime last_word_time = 0;
+  logic last_word_rst_n = 1'b0;
+  int error_responses_taken = 0;
+  bit error_response_cfg_edge = 0;
+  bit reset_after_error = 0;
+  string edge_name[2] = '{"without", "with"};
+
   yildun_occ dut (
     .clk            (clk),
     .cfg_clk        (cfg_clk),
@@ -248,9 +260,11 @@ module yildun_occ_tb
       report_error("AXI4-Lite slave ready during core reset");
     end
 
-    // No done event once the synchronized core reset holds the receiver, from the third edge on
-    if (powered_up && cfg_rst_n && cfg_irq && !cfg_irq_at_clk && core_reset_low_cycles >= 4) begin
-      report_error($sformatf("CFG_IRQ rose %0d clk edges into a core reset", core_reset_low_cycles - 1));
+    // An interrupt rises in a core reset only for a last word that the core took as the reset began
+    if (powered_up && cfg_rst_n && cfg_irq && !cfg_irq_at_clk && core_reset_low_cycles >= 4 &&
+        (last_words_taken == 0 || $realtime - last_word_time > 6.5 * period_ns)) begin
+      report_error($sformatf("CFG_IRQ rose %0d clk edges into a core reset with no last label word before it",
+                             core_reset_low_cycles - 1));
     end
     cfg_irq_at_clk = cfg_irq;
 
@@ -263,6 +277,38 @@ module yildun_occ_tb
       $display("ERROR: watchdog expired after %0d cycles in test %s", clk_cycle, test_name);
       $display("BENCH FAIL");
       $finish;
+    end
+  end
+
+  // Mark the clk edges that are also cfg_clk edges
+  always @(negedge clk) begin
+    cfg_edge_next = !cfg_clk;
+  end
+
+  // Count the last label words that the core takes. Its two-flop synchronizer delays rst_n, so a word
+  // offered in the two clk edges after rst_n falls is still taken.
+  always @(posedge clk) begin
+    if (lbl_valid && lbl_ready && lbl_last) begin
+      last_words_offered++;
+      if (core_reset_n_sampled[1]) begin
+        last_words_taken++;
+        last_word_time = $realtime;
+        last_word_rst_n = rst_n;
+      end
+    end
+    core_reset_n_sampled = {core_reset_n_sampled[0], rst_n};
+  end
+
+  // Count error responses, and drop rst_n in the cycle after one when asked to
+  always @(posedge clk) begin
+    if (m_axi_rvalid && m_axi_rready && m_axi_rresp != 2'b00) begin
+      error_responses_taken++;
+      error_response_cfg_edge = cfg_edge_next;
+      if (reset_after_error) begin
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        reset_after_error = 0;
+      end
     end
   end
 
@@ -785,6 +831,7 @@ module yildun_occ_tb
     program_frame();
     reset_at_start_write();
     reset_at_last_label();
+    reset_after_error_response();
     memory_latency = 160;
   endtask
 
@@ -879,21 +926,43 @@ module yildun_occ_tb
     end
   endtask
 
-  // Core reset from three clk cycles before to three after the last label word leaves. DONE may be
-  // set only by a done event that reaches the configuration side before the reset holds it.
+  // Core reset against the last label word, rst_n falling from four clk cycles before to three after the edge
+  // at which the word is offered with ready, at both cfg_clk phases of that edge. The expectation comes from
+  // the label port: a last word that the core took gives DONE and one interrupt, and a frame that the reset
+  // kept from its last word gives neither. The sweep reaches three cases at each phase: a word kept back by
+  // the reset, a word taken with rst_n already low, and a word taken with rst_n falling in the next cycle.
+  localparam int LAST_KEPT_BACK = 0;
+  localparam int LAST_TAKEN_IN_RESET = 1;
+  localparam int LAST_TAKEN_BEFORE_RESET = 2;
+  localparam int LAST_TAKEN_LATER_RESET = 3;
+
   task automatic reset_at_last_label();
     logic [31:0] status;
+    realtime fall_time;
+    bit offer_cfg_edge;
+    bit reached[2][4];
+    string case_name[4];
+    string ordinal[4];
+    string side;
+    string fall_note;
     int rises_before;
-    int with_done;
-    int without_done;
+    int words_before;
+    int offered_before;
+    int taken;
+    int rises;
+    int kind;
     int cycles;
-    with_done = 0;
-    without_done = 0;
+    case_name = '{"last word kept back by the reset", "last word taken with rst_n low",
+                  "last word taken, core reset in the cycle after it", "last word taken, core reset later"};
+    ordinal = '{"first", "second", "third", "fourth"};
+    reached = '{default: '{default: 0}};
     label_hold_last = 1;
     for (int parity = 0; parity < 2; parity++) begin
-      for (int offset = -2; offset <= 4; offset++) begin
+      for (int offset = -4; offset <= 3; offset++) begin
         clear_status();
         rises_before = irq_rises;
+        words_before = last_words_taken;
+        offered_before = last_words_offered;
         label_release_last = 0;
         start_frame(1);
 
@@ -907,18 +976,22 @@ module yildun_occ_tb
           report_error("reset_core last label: last word never presented");
         end
 
-        // Ready in the third cycle, reset in the cycle given by the offset
+        // Ready sampled at the fourth edge, rst_n falling in the cycle given by the offset from it
         @(posedge cfg_clk);
         clk_cycles(parity);
-        for (int cycle = 0; cycle <= 6; cycle++) begin
+        for (int cycle = 0; cycle <= 7; cycle++) begin
           #(period_ns * 0.3);
           if (cycle == 2) begin
             label_release_last = 1;
           end
-          if (cycle == 2 + offset) begin
+          if (cycle == 4 + offset) begin
             rst_n = 1'b0;
+            fall_time = $realtime;
           end
           @(posedge clk);
+          if (cycle == 3) begin
+            offer_cfg_edge = cfg_edge_next;
+          end
         end
         clk_cycles(16);
         label_armed = 0;
@@ -926,25 +999,95 @@ module yildun_occ_tb
         rst_n = 1'b1;
         clk_cycles(40);
 
-        // Either a completed frame or an abandoned one, never BUSY afterwards
+        // DONE and one interrupt exactly when the core took the last word, never BUSY afterwards
         u_axil.read(REG_STATUS, status);
-        if (status[0] || status[1] != (irq_rises != rises_before) || irq_rises > rises_before + 1) begin
-          report_error($sformatf("reset_core last label: STATUS 0x%08h, %0d interrupts, reset at %0d cycles",
-                                 status, irq_rises - rises_before, offset - 1));
+        taken = last_words_taken - words_before;
+        rises = irq_rises - rises_before;
+        side = "after";
+        if (offset < 0) begin
+          side = "before";
         end
-        if (status[1]) begin
-          with_done++;
+        fall_note = $sformatf("offered at a clk edge %s a cfg_clk edge, rst_n falling in the %s cycle %s it",
+                              edge_name[offer_cfg_edge], ordinal[(offset < 0) ? -offset - 1 : offset], side);
+        if (taken > 1 || status[0] || status[1] != (taken == 1) || rises != taken) begin
+          report_error($sformatf("reset_core last label: %0d last words taken, STATUS 0x%08h, %0d interrupts, %s",
+                                 taken, status, rises, fall_note));
+        end
+
+        // Case as seen at the port
+        if (taken == 0) begin
+          kind = LAST_KEPT_BACK;
+        end else if (!last_word_rst_n) begin
+          kind = LAST_TAKEN_IN_RESET;
+        end else if (fall_time < last_word_time + period_ns) begin
+          kind = LAST_TAKEN_BEFORE_RESET;
         end else begin
-          without_done++;
+          kind = LAST_TAKEN_LATER_RESET;
         end
-        $display("NOTE reset_core last label: cfg phase %0d, reset %0d cycles after the last word, DONE %0d", parity,
-                 offset - 1, status[1]);
+        reached[offer_cfg_edge][kind] = 1;
+        $display("NOTE reset_core last label: %s,", fall_note);
+        $display("NOTE   %s, %0d last words at the port, DONE %0d, %0d interrupts", case_name[kind],
+                 last_words_offered - offered_before, status[1], rises);
       end
     end
     label_hold_last = 0;
     label_release_last = 0;
-    if (with_done == 0 || without_done == 0) begin
-      report_error("reset_core last label: the offsets do not reach both sides of the done event");
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (!reached[phase][k]) begin
+          report_error($sformatf("reset_core last label: no case of %s at a clk edge %s a cfg_clk edge", case_name[k],
+                                 edge_name[phase]));
+        end
+      end
+    end
+  endtask
+
+  // Core reset in the cycle after an error response is taken, at both cfg_clk phases of that beat. The
+  // error sets AXI_ERROR although the reset abandons the frame.
+  task automatic reset_after_error_response();
+    logic [31:0] status;
+    bit reached[2];
+    int responses_before;
+    int cycles;
+    reached = '{default: 0};
+    for (int parity = 0; parity < 2; parity++) begin
+      clear_status();
+      start_frame(1);
+      responses_before = error_responses_taken;
+      reset_after_error = 1;
+      u_memory.single_error_parity = parity;
+
+      // The port monitor drops rst_n after the error beat
+      cycles = 0;
+      while (reset_after_error && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (reset_after_error) begin
+        report_error("reset_core error response: no error beat taken");
+        reset_after_error = 0;
+        u_memory.single_error_parity = -1;
+      end
+      clk_cycles(16);
+      label_armed = 0;
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      clk_cycles(40);
+
+      // AXI_ERROR set, the frame abandoned
+      u_axil.read(REG_STATUS, status);
+      if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_AXI_ERROR)) != STATUS_AXI_ERROR ||
+          error_responses_taken != responses_before + 1) begin
+        report_error($sformatf("reset_core error response: STATUS 0x%08h after %0d error responses and a core reset",
+                               status, error_responses_taken - responses_before));
+      end
+      reached[error_response_cfg_edge] = 1;
+      $display("NOTE reset_core error response: taken at a clk edge %s a cfg_clk edge, rst_n falling in the next",
+               edge_name[error_response_cfg_edge]);
+      $display("NOTE   cycle, STATUS 0x%08h after the reset", status);
+    end
+    if (!reached[0] || !reached[1]) begin
+      report_error("reset_core error response: the beats do not reach both cfg_clk phases");
     end
   endtask
 
@@ -1064,9 +1207,10 @@ module yildun_occ_tb
     u_axil.write(REG_STATUS, STATUS_AXI_ERROR);
     u_axil.expect_value(REG_STATUS, 32'd0, STATUS_AXI_ERROR, "AXI_ERROR after write one to clear");
     $display("FIGURE error_beats %0d", error_beats);
+    memory_error_percent = 0;
+    error_after_clear();
 
     // Back-to-back vector bursts at full rate
-    memory_error_percent = 0;
     memory_gap_percent = 0;
     memory_arready_low_percent = 0;
     memory_random_interleave = 0;
@@ -1088,6 +1232,48 @@ module yildun_occ_tb
     $display("FIGURE full_rate_vector_beats %0d", vector_beats - beats_before);
     $display("FIGURE full_rate_rready_low_cycles %0d", rready_low_cycles - low_before);
     tiles_before_vectors();
+  endtask
+
+  // Two error responses in one frame, the second after a write one to clear of AXI_ERROR, each at its own
+  // cfg_clk phase. Each sets the bit.
+  task automatic error_after_clear();
+    logic [31:0] status;
+    int responses_before;
+    int cycles;
+    clear_status();
+    start_frame(0);
+    for (int response = 0; response < 2; response++) begin
+      responses_before = error_responses_taken;
+      u_memory.single_error_parity = response;
+      cycles = 0;
+      while (error_responses_taken == responses_before && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (error_responses_taken == responses_before) begin
+        report_error($sformatf("axi_stress clear: error response %0d never taken", response));
+        u_memory.single_error_parity = -1;
+      end
+
+      // Set in the running frame, then cleared after the first
+      clk_cycles(8);
+      u_axil.read(REG_STATUS, status);
+      if ((status & (STATUS_BUSY | STATUS_AXI_ERROR)) != (STATUS_BUSY | STATUS_AXI_ERROR)) begin
+        report_error($sformatf("axi_stress clear: STATUS 0x%08h after error response %0d of the frame", status,
+                               response));
+      end
+      $display("NOTE axi_stress clear: error response %0d taken at a clk edge %s a cfg_clk edge, STATUS 0x%08h",
+               response, edge_name[error_response_cfg_edge], status);
+      if (response == 0) begin
+        u_axil.write(REG_STATUS, STATUS_AXI_ERROR);
+        u_axil.read(REG_STATUS, status);
+        if ((status & (STATUS_BUSY | STATUS_AXI_ERROR)) != STATUS_BUSY) begin
+          report_error($sformatf("axi_stress clear: STATUS 0x%08h after write one to clear of AXI_ERROR", status));
+        end
+      end
+    end
+    wait_labels("axi_stress clear", 200000);
+    check_frame_end("axi_stress clear", 0);
   endtask
 
   // Rows of four vector bursts against tile misses. AR is held once a row has two bursts to go, long
