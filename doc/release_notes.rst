@@ -47,6 +47,13 @@ Known limitations:
   notes, or time the block flat from its netlist and SPEF.
 - ``cfg_clk`` is matched to ``clk`` at SS (1.8 ps where the domains meet)
   and arrives 19.0 ps before it at FF.
+- Status events can be lost between the domains. An error response after
+  a W1C of ``AXI_ERROR`` in the same frame does not set it again, an error
+  response accepted just before ``rst_n`` falls sets nothing, and a core
+  reset in the cycle or two after the last label word loses ``DONE`` and
+  the interrupt of a frame that delivered every label. With this release,
+  clear ``AXI_ERROR`` only between frames, and after a core reset count the
+  label words that you received rather than rely on ``DONE``.
 
 Building release 1.0 again
 --------------------------
@@ -74,5 +81,7 @@ signoff`` with the first three changes (run signoff-06) was stopped in its
 ECO stage, whose router pass had not converged. One with the split as well
 (run signoff-07) came through the ECO and failed sign-off on a buffer and
 a net of one name and on one clock leaf at 62.5 ps of clock slew at TT.
-Release 1.0 remains the signed-off release and contains none of these
-changes.
+The head also carries the status events across the domains as two toggles
+that only the configuration reset resets, so that none of the events
+above is lost. Release 1.0 remains the signed-off release and contains none
+of these changes.
