@@ -293,12 +293,14 @@ function:
 early: $(CHECK_DB)
 	signoff run signoff/yildun_occ.toml --early $(CHECK_DB) --out $(OUTPUT)/signoff/early -j $(SIGNOFF_CORES)
 
-# Proof that the refiner's update credit is never short when candidate 0 could load, outside CI
-# It shows that mutant 5 of the sign-off run can change no port. One task must fail, and does.
+# Proofs that two surviving mutants of the sign-off run can change no port, outside CI
+# The refiner's update credit is never short when candidate 0 could load (mutant 5), and with one lane the
+# classifier never offers an insert to a full work list (mutant 33). Each has tasks that must fail, and do.
 .PHONY: proof
 proof:
 	@mkdir -p $(OUTPUT)/proof
 	cd tests/cases && sby -f --prefix $(abspath $(OUTPUT))/proof/refine_credit refine_credit.sby
+	cd tests/cases && sby -f --prefix $(abspath $(OUTPUT))/proof/work_list_room work_list_room.sby
 
 # Murphi models of the tile tags, outside CI
 model:
