@@ -86,6 +86,7 @@ swap_flavors_for_hold 5 20
 # not converge on grt-11's database for one buffer. A second round keeps 8 ps of setup, which the sign-off command's
 # figure has matched to within 0.1 ps on this stage's database (signoff-02).
 swap_flavors_for_hold 0 8
+swap_register_flavors_for_hold 8
 report_hold_misses 0
 
 # Route changed nets again on the existing routes

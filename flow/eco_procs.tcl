@@ -202,20 +202,105 @@ proc swap_flavors_for_hold {margin reserve} {
   return $swaps
 }
 
+# Mend the registers still short of hold by their own flavor or that of the clock buffer above them
+# A path from a port to a scan input, say, can hold nothing but RVT buffers, so no cell on it has a slower
+# flavor. The capturing register's flavor changes its hold requirement, and a faster flavor of the clock
+# buffer that drives it brings its clock earlier; both keep their footprints. Each other flavor of the
+# register is tried first, then the faster flavors of its clock buffer. A swap is kept only when the endpoint's
+# hold slack is then at least 0, the block's worst hold slack does not fall, and its worst setup slack stays at
+# least reserve (ps) or no worse; a register swap must also leave its own pins 0 ps of hold and reserve of setup.
+proc swap_register_flavors_for_hold {reserve} {
+  set path_ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1]
+  set endpoints [lmap path_end $path_ends {get_full_name [$path_end pin]}]
+  unset path_ends
+
+  set swaps {}
+  foreach endpoint $endpoints {
+    set inst [get_cells -of_objects [get_pins $endpoint]]
+    set master [get_property $inst ref_name]
+    if {![regexp {^((DFF|SDF)\S*)_ASAP7_75t_(SL|L|R)$} $master -> base kind flavor]} continue
+    set best $master
+    set best_slack [worst_pin_hold $endpoint]
+    set block_before [worst_slack_ps min fast]
+    foreach other {L R SL} {
+      if {$other eq $flavor} continue
+      replace_cell $inst ${base}_ASAP7_75t_$other
+      set slack [worst_pin_hold $endpoint]
+      if {$slack > $best_slack && $slack >= 0 && [cell_setup_slack $inst] >= $reserve && [cell_hold_slack $inst] >= 0 \
+          && [worst_slack_ps min fast] >= min(0.0, $block_before)} {
+        set best ${base}_ASAP7_75t_$other
+        set best_slack $slack
+      }
+    }
+    replace_cell $inst $best
+    sta::delays_invalid
+    puts [format "Register flavor for hold at %s: %s to %s, %.1f ps" $endpoint $master $best $best_slack]
+    if {$best ne $master} {
+      lappend swaps [list [get_full_name $inst] $master $best]
+      continue
+    }
+
+    # Try the clock buffer next
+    set buffer [lindex [clock_cells $inst] 0]
+    if {$buffer eq ""} continue
+    set buffer_master [get_property $buffer ref_name]
+    if {![regexp {^(BUF\S*)_ASAP7_75t_(L|R)$} $buffer_master -> buffer_base buffer_flavor]} continue
+    set setup_before [worst_slack_ps max slow]
+    set best_buffer $buffer_master
+    foreach other [dict get {R {L SL} L {SL}} $buffer_flavor] {
+      replace_cell $buffer ${buffer_base}_ASAP7_75t_$other
+      set slack [worst_pin_hold $endpoint]
+      if {$slack >= 0 && [worst_slack_ps min fast] >= min(0.0, $block_before) && \
+          [worst_slack_ps max slow] >= min($reserve, $setup_before)} {
+        set best_buffer ${buffer_base}_ASAP7_75t_$other
+        set best_slack $slack
+        break
+      }
+    }
+    replace_cell $buffer $best_buffer
+    sta::delays_invalid
+    puts [format "Clock buffer flavor for hold at %s: %s %s to %s, %.1f ps" $endpoint [get_full_name $buffer] \
+      $buffer_master $best_buffer $best_slack]
+    if {$best_buffer ne $buffer_master} { lappend swaps [list [get_full_name $buffer] $buffer_master $best_buffer] }
+  }
+  puts "Swapped [llength $swaps] registers or clock buffers for hold"
+  return $swaps
+}
+
+# Hold slack at one pin at the fast corner, in ps
+proc worst_pin_hold {pin} {
+  set path_ends [find_timing_paths -path_delay min -corner fast -to [get_pins $pin] -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {![llength $path_ends]} { return 1e30 }
+  return [expr {[[lindex $path_ends 0] slack] * 1e12}]
+}
+
 # List the endpoints short of hold at the fast corner, with the flavor of each cell on the path
 proc report_hold_misses {margin} {
   set path_ends [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
     -endpoint_path_count 1]
   puts "Hold endpoints under $margin ps after the swaps: [llength $path_ends]"
+
+  # Name each path's cells first, because the setup slacks below time the block again and end the paths
+  set misses {}
   foreach path_end $path_ends {
     set cells {}
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
-      set inst [get_cells -of_objects $pin]
-      lappend cells "[get_full_name $inst] [get_property $inst ref_name] [format %.1f [cell_setup_slack $inst]]"
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
-    puts [format "  %s %.1f ps: %s" [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
-      [join $cells ", "]]
+    lappend misses [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] $cells]
+  }
+  unset path_ends
+
+  foreach miss $misses {
+    lassign $miss endpoint slack cells
+    set listed [lmap name $cells {
+      set inst [get_cells $name]
+      format "%s %s %.1f" $name [get_property $inst ref_name] [cell_setup_slack $inst]
+    }]
+    puts [format "  %s %.1f ps: %s" $endpoint $slack [join $listed ", "]]
   }
 }
 
