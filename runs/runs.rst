@@ -71,6 +71,9 @@ views-02    views trial   1       not run      not run       not run      not ru
 signoff-07  sign-off      1       +10.1        0             +4.3         0         0 (DR)       FAIL: a name, clock slew 62.5
 handoff-04  read-back     1       not run      not run       not run      not run   not run      signoff-07's views, PASS; phase
 grt-11      global route  1       -2.2         -2.2          +10.0        not read  not run      10 leaves halved, 0 slew pins
+signoff-08  sign-off      1       +23.6        0             +5.0         0         0 (DR)       SIGNOFF PASS; status fix
+release-03  release       1       +23.6        0             +5.0         0         0 (deck)     --release on signoff-08
+handoff-05  read-back     1       not run      not run       not run      not run   not run      signoff-08's views, PASS; phase
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.

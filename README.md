@@ -6,54 +6,32 @@ a three-level pyramid of motion-vector records and two luma frames over a
 pixels wide) as none, covering, uncovering or ambiguous, refines the blocks
 along label boundaries on luma, and streams the finest labels to the
 interpolator. It is a flat hard macro in ASAP7 at 1.125 GHz with nine SRAM
-macros, at the specification's outline (46,000.9 um2, 1.6:1). Release 1.0
-is commit `7c51cd4`, tagged `v1.0`: one `make signoff` at that commit, in a
-fresh clone with an empty build folder, gives SIGNOFF PASS and passes every
-own check (run signoff-05), and `signoff run --release` on the same build
-gives SIGNOFF PASS (release-02). The build repeated the earlier closing
-build (signoff-04) figure for figure.
+macros, at the specification's outline (46,000.9 um2, 1.6:1). Release 1.1
+is commit `7b1d7e3`, tagged `v1.1`, and is signed off: `make signoff`
+gave SIGNOFF PASS with every own check passing (run signoff-08), and
+`signoff run --release` on the same build gave SIGNOFF PASS with 29 checks
+(release-03). Its hand-off views read back in a top within -0.1 and 0.0
+ps of the block at every port group, and `cfg_clk` meets `clk` within 8
+ps at SS and FF, with the specification's pin drivers and without them
+(handoff-05). Against release 1.0 it mends the status events that were
+lost between the clock domains (an error response after a W1C of
+`AXI_ERROR`, and `DONE` or `AXI_ERROR` just before a core reset), gives
+both clock pins one BUFx12 pin buffer and `cfg_clk` an SLVT delay chain,
+writes late and early Liberty views fitted to the block's own timing, and
+mends clock leaves, wide nets and the last hold misses in the flow, so
+that the ECO changes no net.
 
-The commits after the release give both clock pins the same BUFx12 pin
-buffer, build the `cfg_clk` delay chain from SLVT buffers so that the
-match holds at FF too, write late and early timing views fitted to the
-block's own derated timing with a read-back that fails on any optimistic
-port figure, and add a clock path report (`make clock-paths`). One `make
-signoff` with them (signoff-06, at `6f82272`) was stopped in the ECO
-stage, whose router pass for the nets of one slew buffer had not
-converged. The global route stage then learnt to split nets of many loads
-whose slew its estimate misjudges (grt-10), and the next `make signoff`
-(signoff-07, at `6d2a605`) came through the ECO with no router pass, but
-failed sign-off: a split buffer and its net had one name, which broke
-the final netlist for every check that reads it, and one clock leaf
-reached 62.5 ps of clock slew at TT against 60 ps. Commits `36adf82` to
-`2b92b38` mend both (distinct names, and the global route stage halves
-each clock leaf estimated over 50 ps, after its first routes and in each
-hold round); they are untried until a `make signoff` passes on them. The
-global route stage ran through with them (grt-11: no clock leaf over 50
-ps, no pin over the slew limit, setup -2.15 ps and hold +10.01 ps on its
-estimates). Release 1.1 is not signed off. signoff-07's views were read
-back in a top: every port group within -0.1 and 0.0 ps of the block's own
-timing, and the phase where the domains meet +0.6 ps with the
-specification's drivers and +4.1 ps without them at SS (handoff-04). The
-figures below are those of release 1.0.
+signoff-08 was built in a fresh clone with an empty build folder, on 15
+cores with 12 threads, in two commands: the stages up to the detailed
+route at commit `868c595`, whose ECO stage crashed, then `make signoff`
+at `7468e69`, which mends the ECO and changes no input of an earlier
+stage. No single `make signoff` at one commit has been run for release
+1.1. A build on another machine can differ in the detailed router's
+result (release 1.0 rebuilt with nine router iterations instead of seven
+and moved its figures by up to 0.6 ps of setup and 3 ps of port skew; see
+the release notes).
 
-Release 1.0 was built on one machine, three times in one clone (signoff-04)
-and once in a fresh clone (signoff-05), and those builds repeated each
-other figure for figure. A fresh build of commit `7c51cd4` on another
-machine of the same kind, with the same 14 threads, gave SIGNOFF PASS with
-29 checks but did not repeat the detailed router: 25,697 markers after its
-first iteration against 25,606, 0 after nine iterations instead of seven
-(1 hour 31 minutes), and 756,633 um of wire against 756,749. Its sign-off
-figures moved a little: func setup +20.2 ps at SS (+20.8 here), hold
-+19.9 ps at SS (+19.4) and +5.0 ps at FF (the same), clock slew 50.1 ps at
-TT (48.9), port register skew of `clk` 38.0 ps at SS (37.7), 48,338
-markers in the deck's stock classes (48,054) and 73 hold swaps in the ECO
-(71); power and IR drop were the same. The stages up to global route
-repeated exactly. The detailed router's result can therefore differ
-between machines at the same thread count, and the figures of a rebuild
-can differ from those below by that much.
-
-![Yildun-OCC as signed off (runs signoff-04 and signoff-05): macros, cell density, routing and pins by interface](runs/layout.png)
+![Yildun-OCC release 1.1 as signed off (run signoff-08): macros, cell density, routing and pins by interface](runs/layout.png)
 
 The documents are in `doc/`: the Yildun-OCC specification, the interface
 (ports and registers), the integration notes, the release notes, the
@@ -61,164 +39,146 @@ design review and the tile-tag models. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-Every figure below is from the sign-off run signoff-04 (commit `4743707`,
-routed by route-11 and mended by eco-05) or from the project's own scripts
-on its final database, unless the row names another run. signoff-05, one
-`make signoff` at commit `7c51cd4`, gave the same figures, the sign-off
-report's and `runs/signoff.csv` included. The runs before them (signoff-02,
-signoff-03) are in `runs/`. The slack, power and IR drop figures marked as
-estimates rest on the SRAM macros' typical-only views (0.7 V, 25 C), which
-the constraints read at SS and FF with a 10% derate.
+Every figure below is from the sign-off run signoff-08 (release 1.1) or
+from the project's own scripts on its final database, unless the row names
+another run. Release 1.0's figures are in its records (signoff-04,
+signoff-05) and the release notes. The slack, power and IR drop figures
+marked as estimates rest on the SRAM macros' typical-only views (0.7 V,
+25 C), which the constraints read at SS and FF with a 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`bench_cycles_per_block`) | at most 27 cycles a block | 9.56 over 42,159 cycles, three frames back to back from cold caches | signoff-04's bench, `+test=workload` |
+| Sustained throughput (`bench_cycles_per_block`) | at most 27 cycles a block | 9.56 over 42,159 cycles, three frames back to back from cold caches | signoff-08's bench, `+test=workload` |
 | 120 Hz, 3,840-pixel stripe | 27 cycles a block | 9.56 | as above |
 | 120 Hz, 4,096-pixel stripe | 25.8 cycles a block | 9.56 | as above |
-| Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal, 0 errors over 34,980 cycles: 168 label words in three frames, `lbl_ready` low on 4,616 cycles, a word held on 603; the same run passes on the final netlist at four seeds | signoff-04's bench and gatesim, `+test=backpressure` |
-| Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | estimate: SS +20.8 ps, TT +183.7 ps, FF +257.2 ps | signoff-04 |
-| Stall path, single cycle with no exception | slack at least 0 | estimate: every stall path met, smallest slack in the report +35.2 ps (setup +39.9 ps at SS, hold +41.7 ps at FF); no exception touches them | signoff-04's database and SPEF, `scripts/stall_path.tcl` |
-| Hold, func, 8 ps uncertainty | slack at least 0 | estimate: SS +19.4 ps, TT +11.4 ps, FF +5.0 ps | signoff-04 |
-| Scan shift at 250 MHz | slack at least 0 | estimate: setup +1,810.6 ps or more; hold SS +19.4 ps, TT +11.4 ps, FF +5.0 ps | signoff-04 |
-| Clock trees | clock slew 60 ps at TT; port registers within 44.4 ps of the mean arrival | clock slew 48.9 ps at TT; port register skew of `clk` 37.7 ps at SS, 36.2 ps at TT, 36.5 ps at FF; `clk` skew 139.4 ps; `clk` registers 515.4 ps mean latency at SS (290.0 ps at FF); macros' clock pins 400.2 to 515.8 ps at SS | signoff-04, `scripts/clock_report.tcl` |
-| AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two; `cfg_clk` within 8 ps of `clk` where the domains meet, at SS | generated clock in the constraints; `cfg_clk` 1.8 ps after `clk` where the domains meet at SS (19.0 ps before it at FF) | signoff-04's database, `scripts/clock_report.tcl` |
-| Slew and capacitance | 320 ps, Liberty's capacitance limits | 0 pins over at SS, TT and FF; worst 316.6 ps at SS, 14.3 fF | signoff-04 |
-| Cells | about 49,000 planned, 98,000 ceiling | 77,794 placed with taps; 62,204 logic cells, buffers and ties aside; 67,125 after synthesis | signoff-04 |
-| SLVT share | at most 28% of cells | 6.61% of 77,794 standard cells | signoff-04's database, `scripts/design_figures.tcl` |
-| Outline | die at most 46,100 um2, aspect 1.595 to 1.605, 54% starting utilisation | die 271.296 x 169.560 um (46,000.9 um2), 1.60000:1; starting utilisation 54.09% (place-06), 57.8% after routing | signoff-04 |
-| Power | | estimate: 77.89 mW on the workload at TT | signoff-04 |
-| Static IR drop | 1.5% per rail (block's share of 3%) | estimate: VDD 0.957%, VSS 0.662%, fed at the M8 crossings | signoff-04 |
-| Routing layers | signals M2 to M7, M8 and M9 left to the chip | M2 to M7, 756,749 um, 906,532 vias; 0 router markers, 0 shorts, 0 opens, 0 antenna violations | route-11, signoff-04 |
-| DRC (kit deck) | no marker | 0 markers in 258 rules on 96 of 476 windows (48,054 in the 15 rules that stock blocks break too, not judged) | signoff-04 |
-| LVS (trace of the GDS) | every pin on its net | 0 shorts, 0 of 80,051 nets open | signoff-04 |
-| Coverage | 90% of lines and branches | 99.62% of lines, 99.34% of branches | signoff-04 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 100%; one survivor, shown by proof to change no port (`make proof`) | signoff-04 |
+| Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal, 0 errors over 34,980 cycles: 168 label words in three frames, `lbl_ready` low on 4,616 cycles, a word held on 603; the same run passes on the final netlist from four initial states | signoff-08's bench and gatesim, `+test=backpressure` |
+| Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | estimate: SS +23.6 ps, TT +181.3 ps, FF +253.6 ps | signoff-08 |
+| Stall path, single cycle with no exception | slack at least 0 | estimate: every stall path met, smallest slack in the report +17.1 ps (setup +56.3 ps at SS, hold +54.4 ps at FF out of the copies); no exception touches them | signoff-08's database and SPEF, `scripts/stall_path.tcl` |
+| Hold, func, 8 ps uncertainty | slack at least 0 | estimate: SS +18.5 ps, TT +12.2 ps, FF +5.0 ps | signoff-08 |
+| Scan shift at 250 MHz | slack at least 0 | estimate: setup +1,925.2 ps or more; hold SS +18.5 ps, TT +12.2 ps, FF +5.0 ps | signoff-08 |
+| Clock trees | clock slew 60 ps at TT; port registers within 44.4 ps of the mean arrival | clock slew 41.4 ps at TT; port register skew of `clk` 31.9 ps at SS, 30.6 ps at TT, 31.8 ps at FF; `clk` registers 398.8 ps mean latency at SS (236.1 ps at FF), skew 97.9 ps; macros' clock pins 308.3 to 411.8 ps at SS | signoff-08, `scripts/clock_report.tcl` |
+| AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two; `cfg_clk` within 8 ps of `clk` where the domains meet | generated clock in the constraints; `cfg_clk` 3.4 ps after `clk` at SS and 3.5 ps at FF with the specification's drivers, 7.1 and 4.7 ps with ideal drivers and edges at the pins | signoff-08's database, `scripts/clock_report.tcl`; handoff-05 |
+| Slew and capacitance | 320 ps, Liberty's capacitance limits | 0 pins over at SS, TT and FF; worst 290.6 ps at SS, 15.1 fF | signoff-08 |
+| Cells | about 49,000 planned, 98,000 ceiling | 74,809 placed, taps aside; 61,973 logic cells, buffers and ties aside; 66,873 after synthesis | signoff-08 |
+| SLVT share | at most 28% of cells | 6.23% of 74,809 standard cells | signoff-08's database, `scripts/design_figures.tcl` |
+| Outline | die at most 46,100 um2, aspect 1.595 to 1.605, 54% starting utilisation | die 271.296 x 169.560 um (46,000.9 um2), 1.60000:1; starting utilisation 54.09% (place-06), 57.3% after routing | signoff-08 |
+| Power | | estimate: 77.62 mW on the workload at TT | signoff-08 |
+| Static IR drop | 1.5% per rail (block's share of 3%) | estimate: VDD 1.035%, VSS 0.655%, fed at the M8 crossings | signoff-08 |
+| Routing layers | signals M2 to M7, M8 and M9 left to the chip | M2 to M7, 738,860 um, 880,997 vias; 0 router markers, 0 shorts, 0 opens; no antenna rules in the kit | signoff-08 |
+| DRC (kit deck) | no marker | 0 markers in 258 rules on 96 of 476 windows (48,569 in the 15 rules that stock blocks break too, not judged) | signoff-08 |
+| LVS (trace of the GDS) | every pin on its net | 0 shorts, 0 of 77,066 nets open | signoff-08 |
+| Coverage | 90% of lines and branches | 99.62% of lines, 99.34% of branches | signoff-08 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%; two survivors, each shown by proof to change no port (`make proof`) | signoff-08 |
 | CI time | about 20 minutes | 18m14s from an empty clone (function part 9m26s, flow part 18m14s, 11 minutes of it in global placement), beside a 14-thread rebuild | ci-01, `.ci/run` at commit `f3d769a`, 6 cores |
 
 ## Status
 
-The RTL was frozen at commit `2c89fa1`; one change since, in
-`occ_stall.sv`, removes seven unloaded inverters (commit `1ce924e`). The die
-outline is derived from that netlist (see the specification, section
+The RTL was frozen at commit `2c89fa1`. Two changes since: `occ_stall.sv`
+loses seven unloaded inverters (commit `1ce924e`), and the status events
+cross from `clk` to `cfg_clk` as two toggles that only the configuration
+reset resets, with the AXI read error pulse kept out of the core reset
+(commits `635fd81` and `868c595`), so that every error response sets
+`AXI_ERROR`, also after a W1C of it, and an event raised before the
+synchronized core reset begins reaches `STATUS`. The die outline is
+derived from the frozen netlist (see the specification, section
 Floorplan).
 
 Closed:
 - Specification with its floorplan, power grid and clock tree, interface,
-  review table and integration notes (with the chip's M8 strap pitch).
+  review table, integration notes (with the chip's M8 strap pitch) and
+  release notes.
 - Full RTL at `LANES` = 1, a reference model, and a self-checking top-level
   testbench of twelve runs, all passing, among them a sustained workload of
   42,159 cycles over three frames (9.56 cycles a block) and a refine-rate
-  run. Coverage and mutants pass; the one surviving mutant (the refiner's
-  update credit) is shown to change no port by a SymbiYosys proof (`make
-  proof`, outside CI).
+  run. The core reset run expects `DONE` and one interrupt exactly when
+  the label port shows that the core took the last word, at both
+  `cfg_clk` phases; an error beat with `rst_n` falling in the next cycle,
+  and a second error beat after a W1C of `AXI_ERROR`, must set it. These
+  checks fail on release 1.0's RTL (7 errors in `reset_core`, 1 in
+  `axi_stress`). Coverage and mutants pass; the two surviving mutants
+  (the refiner's update credit, and the work list's `insert_ready` in the
+  row schedule's insert count) are each shown to change no port by a
+  SymbiYosys proof (`make proof`, outside CI), whose tasks that must fail
+  do fail. The second proof holds for one classifier lane only; with two,
+  nine blocks can be in flight against four free entries.
 - Constraints by mode, ORFS synthesis, and the own Tcl stages through
   floorplan, macro and pin placement, power grid, scan insertion,
   placement, clock trees, global routing, detailed routing to the router's
   own end, the ECO stages, fill, the final database, SPEF, GDS (KLayout)
-  and a Liberty view and SDC for each corner and mode.
-- Sign-off: SIGNOFF PASS from one `make signoff` at commit `7c51cd4` in a
-  fresh clone with an empty build folder (signoff-05, 3 hours 36 minutes
-  on 14 threads), 28 checks passed and 6 not applicable (frozen, antenna,
-  rebuilt, levels, faults, record), with an empty pending list, and the
-  own checks 10 run, 0 failed. It repeated signoff-04, the closing build
-  that had been started three times in one clone. `runs/signoff.csv`
-  holds their figures. The release run on signoff-05's build (`signoff
-  run --release`, release-02) passed 29 checks, the record check
-  included; the release is tagged `v1.0`.
+  and late and early Liberty views and SDC for each corner and mode.
+- Sign-off of release 1.1: SIGNOFF PASS in signoff-08 (27 checks passed;
+  lock, frozen, antenna, rebuilt, levels, faults and record not
+  applicable), own checks 10 run, 0 failed, and SIGNOFF PASS with 29
+  checks in the release run on the same build (release-03), the lock and
+  record checks included, with an empty pending list; tagged `v1.1`.
+  Release 1.0 (commit `7c51cd4`, tagged `v1.0`) was signed off the same
+  way in signoff-05 and release-02.
 - Hand-off views from the signed-off database (`make views`, and `make
   signoff`): GDS, LEF abstract, netlists with and without supplies, SPEF,
-  Liberty at SS and FF, SDC for each mode and the pin order file. The
-  abstract and Liberty were read back in a top (handoff-02, and handoff-03
-  on signoff-05's views): every pin is reachable and nothing lies on M8 or
-  M9. The integration notes give the clock pins, insertion delays and
-  phase, the port budgets with their slack, the power connection, the
-  pin order and the hand-off files, with figures from signoff-05 and
-  handoff-03.
-- The tree stage splits clock leaves whose loads lie far apart and moves
-  each builder buffer beside its loads (grt-07), which brought the clock
-  slew at TT from 100.1 ps (signoff-02) to 48.9 ps.
-- The global route stage repairs hold again on its own final routes
-  (grt-07). The ECO mends hold, setup, slew, the `cfg_clk` match and the
-  port register skew by swapping cells to other threshold voltage flavors
-  of the same footprint, so that no net is routed again (eco-04, eco-05):
-  on the closing build 79 swaps and no rerouted net.
+  late and early Liberty at SS and FF, SDC for each mode and the pin order
+  file. In handoff-05 every pin of the abstract is reachable, nothing lies
+  on M8 or M9, every port group of the views lies within -0.1 and 0.0 ps
+  of the block's own timing, and both failure demonstrations fail.
+- Clock phase: both clock pins drive one BUFx12 pin buffer and `cfg_clk`
+  passes an SLVT delay chain, so `cfg_clk` meets `clk` within 8 ps where
+  the domains meet at SS and FF, with the specification's drivers (+3.4
+  and +3.5 ps) and with ideal drivers and edges at the pins (+7.1 and +4.7
+  ps). Release 1.0 was 19.0 ps early at FF.
+- The tree stage splits clock leaves whose loads lie far apart, and the
+  global route stage splits wide nets whose slew its estimate misjudges
+  and halves each clock leaf estimated over 50 ps (signoff-08: 9 nets, 8
+  leaves; clock slew 41.4 ps at TT, worst slew 290.6 ps at SS).
+- The ECO mends hold, setup, slew, the `cfg_clk` match and the port
+  register skew by swapping cells to other threshold voltage flavors of
+  the same footprint, the capturing register's and its clock buffer's
+  included where no data cell can mend a hold miss, so that no net is
+  routed again: in signoff-08, 16 hold swaps, one clock buffer, three
+  clock flavor steps and no rerouted net.
 - The stall path closes as an ordinary single-cycle path with no exception
   (`scripts/stall_path.tcl`).
 - Own checks, each seen to fail once on a bad input: scan shift through all
   32 chains, the four-state check after each reset, clock skew and latency,
   SLVT share and outline, the stall path and the pin order.
-  `scripts/own_checks.sh` ran all ten targets on signoff-04's database and
-  again within signoff-05's `make signoff`: 10 run, 0 failed.
+  `scripts/own_checks.sh` ran all ten targets within signoff-08's `make
+  signoff`: 10 run, 0 failed.
 - Murphi models of the tile-tag protocol (`make model`, outside CI).
 - The test command meets its aim of about 20 minutes: 18m14s from an empty
   clone with every step passing (ci-01).
 
 Open:
-- Release 1.0's clock phase depends on what drives the clock pins. Its
-  `clk` pin drives 32 fF of wire to the root of its tree, so the
-  specification's BUFx2 driver adds 121.5 ps to `clk` at SS and 36.4 ps to
-  `cfg_clk`, and release 1.0 was signed off with the two edges aligned at
-  the inputs of those drivers. With ideal drivers and edges aligned at the
-  pins, hold from `clk` to `cfg_clk` misses by 54.1 ps at SS and 18.5 ps at
-  FF (handoff-03). On `main` both clock pins drive the same BUFx12 pin
-  buffer. On the routed and extracted final database of signoff-07, which
-  failed sign-off on other checks, the drivers add 36.9 ps to `clk` and
-  33.4 ps to `cfg_clk` at SS, the phase where the domains meet is +0.6 ps
-  with the drivers and +4.1 ps without them at SS (-15.5 and -14.4 ps at
-  FF), and every path between the domains meets setup and hold at SS, TT
-  and FF in both cases (handoff-04). Without drivers the scan inputs miss
-  hold at FF by 1.0 ps.
-- Release 1.0's Liberty views are nominal: its read-back (handoff-03)
-  finds 28 port timings more than 10 ps from the block's own derated
-  timing (up to 34.7 ps at SS on the `clk` ports, 53.9 ps on the AXI4-Lite
-  inputs, 303.1 ps on the AXI4-Lite handshake outputs). On `main`
-  `flow/views_fit.py` moves OpenSTA's model to the block's own late and
-  early timing, and the read-back fails on any optimistic port figure and
-  on a pessimistic one over 1.0 ps. On a placed trial database the four
-  views equalled the block's timing at every port group, and the
-  read-back's failure demonstration failed as it should (views-01). On
-  signoff-07's final database every port group of the four views lay
-  within -0.1 and 0.0 ps of the block's own timing, the read-back passed
-  and both failure demonstrations failed as they should (handoff-04).
+- Release 1.1 was built in two commands in one build folder (see the
+  opening). A single `make signoff` at `7b1d7e3` from an empty build has
+  not been run; it is expected to repeat signoff-08, since no stage input
+  differs, but that was not shown.
+- `m_axi_rready` and `lbl_valid` are registers that the synchronized core
+  reset clears at its first edge, the third `clk` edge after `rst_n`
+  falls, so a beat or a label word can still be transferred at that edge,
+  while the reset is asserted. The beat is dropped with the reset and the
+  word sets no `DONE`, as the interface says. For that one edge a port
+  accepts a transfer while the logic behind it is in reset, which the
+  requirements forbid. Gating both outputs with the synchronized reset, or
+  clearing them one edge earlier from a third synchronizer stage, would
+  close it; neither is done.
+- An error beat accepted at the second `clk` edge after `rst_n` falls
+  sets `AXI_ERROR` by reading of the RTL, but no bench case makes one,
+  because the bench's memory model clears its state at the first edge
+  with `rst_n` low. No bench case puts a W1C of `DONE` or `AXI_ERROR` in
+  the same `cfg_clk` cycle as its event, so "the event wins" is untested.
 - The ECO's router pass over the routed block, which runs only when a
   repair changes a net, did not converge on signoff-06 (2,656 and then
-  2,597 markers, each pass 23 minutes on 12 threads, then DRT-1231), so
-  any ECO that needs new wires is still out of reach. signoff-07 needed
-  none: the global route stage's split of wide nets (grt-10) kept every
-  pin under the slew limit (worst 281.9 ps at SS, 316.6 ps in release
-  1.0).
-- signoff-07 failed sign-off on a buffer and a net of one name
-  (`split_wide15807`), which stopped every check that reads the final
-  netlist, and on one work list clock leaf at 62.5 ps of clock slew at TT
-  (60 ps allowed), which the global routes had taken the long way; the
-  tree stage had estimated it at 35.8 ps at SS. Commits `36adf82` to `2b92b38` mend
-  both and are untried.
-- `cfg_clk` was matched to `clk` at SS only in release 1.0 (1.8 ps where
-  the domains meet, 19.0 ps early at FF). The SLVT delay chain on `main`
-  tracked over the corners on placement estimates (+3.2 ps at SS and
-  -0.5 ps at FF on the tree stage's database of signoff-06, from ideal
-  edges at the pins), but not on the routed wires: with the
-  specification's drivers the clock report of signoff-07 gives `cfg_clk`
-  0.4 ps after `clk` at SS and 15.9 ps before it at FF, since routing
-  added wire delay, which does not shrink at FF, to the `clk` paths.
+  2,597 markers, each pass 23 minutes on 12 threads, then DRT-1231), nor
+  on grt-11's database for one hold buffer, so any ECO that needs new
+  wires is still out of reach. signoff-08 needed none.
 - The flow's shift-mode session cannot time registers behind clock gates,
   whose enables `scan_en` holds open (OpenSTA passes no edge through an ICG
   with SE at 1); func mode times their scan inputs with the same figures.
 - The ECO's `repair_design` estimates with wire load models (EST-0027);
   the stage's last report on the extracted wires is what judges slew.
-- The global route stage of the closing build ended at -15.45 ps of setup
-  after an unfinished repair (grt-07); the extracted wires gave +5.2 ps and
-  the ECO +20.8 ps. Its hold repair started at -60.3 ps after the setup
-  repair, against -35.3 ps before it, and most of the logged endpoints of
-  its 2,562 hold buffers were the work list's block bank and the frame
-  configuration registers; why grt-06 needed only 933 was not read. With
-  the `clk` pin buffer (grt-08) the same stage ends at +7.26 ps with 1,231.
-- The macros' clocks: the row buffers arrive after their registers (cts-07:
-  30 to 35 ps at SS on placement estimates), because no earlier tree net
-  lies within reach of their pins.
-- The sign-off command still lists the refiner's update credit
-  (`occ_refine_schedule.sv`) as a surviving mutant; the proof that it
-  changes no port runs outside CI and the sign-off command.
+- The macros' clocks: the row buffers arrive up to 31.3 ps after their
+  registers at SS (signoff-08), because no earlier tree net lies within
+  reach of their pins.
+- The sign-off command lists both surviving mutants; the proofs that they
+  change no port run outside CI and the sign-off command.
 - The cell count is over the planned 49,000; the plan's estimates were
   corrected, see the specification, section Units and data flow.
 
