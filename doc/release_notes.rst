@@ -1,6 +1,60 @@
 Yildun-OCC release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``7b1d7e3``, tagged ``v1.1``. It is signed off:
+
+==========================================================  ==================  ==========
+Run                                                         Verdict             Record
+==========================================================  ==================  ==========
+``make signoff`` in a fresh clone, empty build folder, in   SIGNOFF PASS, 27    signoff-08
+two commands (see the record)                               checks; own checks
+                                                            10 run, 0 failed
+``signoff run signoff/yildun_occ.toml --release``           SIGNOFF PASS, 29    release-03
+on the same build                                           checks
+Read-back of the views in a top                             PASS, all port      handoff-05
+                                                            groups in 0.1 ps
+==========================================================  ==================  ==========
+
+The block meets setup at SS by an estimated 23.6 ps and hold at FF by an
+estimated 5.0 ps in both modes, with 0 router markers, 0 DRC markers in the
+judged rules, no LVS short or open, an estimated 1.035% of static drop on
+VDD and an estimated 77.62 mW on the workload at TT. These slack, power
+and drop figures are estimates, because the SRAM macros have a typical
+view only, read at SS and FF with a 10% derate. The workload runs at 9.56
+cycles a block against 27.
+
+Changes from release 1.0:
+
+- Every AXI read error response sets ``STATUS.AXI_ERROR``, also after a
+  W1C of it in the same frame, and a last label word transferred or an
+  error response accepted up to the second ``clk`` edge after ``rst_n``
+  falls sets ``DONE`` or ``AXI_ERROR`` through the core reset. The
+  interface, sections Around a core reset and After a configuration
+  reset, gives the rules at each edge.
+- Both clock pins drive one BUFx12 pin buffer, and ``cfg_clk`` passes an
+  SLVT delay chain, so ``cfg_clk`` meets ``clk`` within 8 ps where the
+  domains meet at SS and FF, with the specification's drivers or with
+  ideal ones (integration notes, section Clocks).
+- The Liberty views come in a late and an early version for each corner,
+  fitted to the block's own derated timing, and read back within 0.1 ps
+  of it at every port group.
+- The layout moves: 74,809 cells instead of 77,794, clock slew 41.4 ps at
+  TT instead of 48.9 ps, port register skew of ``clk`` 31.9 ps instead of
+  37.7 ps.
+
+Known limitations:
+
+- ``m_axi_rready`` and ``lbl_valid`` fall at the third ``clk`` edge after
+  ``rst_n`` falls, the first edge at which the synchronized core reset
+  acts, so a beat or a label word can still be transferred at that edge.
+  The beat is dropped, and the word reaches the interpolator but sets no
+  ``DONE``. Reset the interconnect port that serves ``m_axi_*`` with
+  ``rst_n``, as the integration notes ask, so that it offers no beat then.
+- The hold proof of the work list's room holds for one classifier lane.
+
 Release 1.0
 -----------
 
@@ -72,16 +126,15 @@ between machines at the same thread count.
 After release 1.0
 -----------------
 
-The head of ``main`` gives both clock pins the same BUFx12 pin buffer,
-builds the ``cfg_clk`` delay chain from SLVT buffers so that the match
-holds at FF as well, writes a late and an early Liberty view for each
-corner, fitted to the block's own derated timing, and splits at global
+The commits after release 1.0 give both clock pins the same BUFx12 pin buffer,
+build the ``cfg_clk`` delay chain from SLVT buffers so that the match
+holds at FF as well, write a late and an early Liberty view for each
+corner, fitted to the block's own derated timing, and split at global
 route the nets of many loads whose slew the estimate misjudges. A ``make
 signoff`` with the first three changes (run signoff-06) was stopped in its
 ECO stage, whose router pass had not converged. One with the split as well
 (run signoff-07) came through the ECO and failed sign-off on a buffer and
 a net of one name and on one clock leaf at 62.5 ps of clock slew at TT.
-The head also carries the status events across the domains as two toggles
+They also carry the status events across the domains as two toggles
 that only the configuration reset resets, so that none of the events
-above is lost. Release 1.0 remains the signed-off release and contains none
-of these changes.
+above is lost. Release 1.1 carries all of these changes and the mends of signoff-07's two failures.
