@@ -34,7 +34,7 @@ Changes from release 1.0:
   falls sets ``DONE`` or ``AXI_ERROR`` through the core reset. The
   interface, sections Around a core reset and After a configuration
   reset, gives the rules at each edge.
-- Both clock pins drive one BUFx12 pin buffer, and ``cfg_clk`` passes an
+- Each clock pin drives a BUFx12 pin buffer, and ``cfg_clk`` passes an
   SLVT delay chain, so ``cfg_clk`` meets ``clk`` within 8 ps where the
   domains meet at SS and FF, with the specification's drivers or with
   ideal ones (integration notes, section Clocks).
@@ -126,7 +126,7 @@ between machines at the same thread count.
 After release 1.0
 -----------------
 
-The commits after release 1.0 give both clock pins the same BUFx12 pin buffer,
+The commits after release 1.0 give each clock pin a BUFx12 pin buffer,
 build the ``cfg_clk`` delay chain from SLVT buffers so that the match
 holds at FF as well, write a late and an early Liberty view for each
 corner, fitted to the block's own derated timing, and split at global

@@ -16,7 +16,7 @@ ps at SS and FF, with the specification's pin drivers and without them
 (handoff-05). Against release 1.0 it mends the status events that were
 lost between the clock domains (an error response after a W1C of
 `AXI_ERROR`, and `DONE` or `AXI_ERROR` just before a core reset), gives
-both clock pins one BUFx12 pin buffer and `cfg_clk` an SLVT delay chain,
+each clock pin a BUFx12 pin buffer and `cfg_clk` an SLVT delay chain,
 writes late and early Liberty views fitted to the block's own timing, and
 mends clock leaves, wide nets and the last hold misses in the flow, so
 that the ECO changes no net.
@@ -119,7 +119,7 @@ Closed:
   file. In handoff-05 every pin of the abstract is reachable, nothing lies
   on M8 or M9, every port group of the views lies within -0.1 and 0.0 ps
   of the block's own timing, and both failure demonstrations fail.
-- Clock phase: both clock pins drive one BUFx12 pin buffer and `cfg_clk`
+- Clock phase: each clock pin drives a BUFx12 pin buffer and `cfg_clk`
   passes an SLVT delay chain, so `cfg_clk` meets `clk` within 8 ps where
   the domains meet at SS and FF, with the specification's drivers (+3.4
   and +3.5 ps) and with ideal drivers and edges at the pins (+7.1 and +4.7
@@ -164,6 +164,11 @@ Open:
   because the bench's memory model clears its state at the first edge
   with `rst_n` low. No bench case puts a W1C of `DONE` or `AXI_ERROR` in
   the same `cfg_clk` cycle as its event, so "the event wins" is untested.
+- With ideal drivers on the input pins, instead of the specification's
+  BUFx2, the scan inputs miss hold at FF by 1.8 ps and the AXI4-Lite
+  inputs by 0.9 ps (handoff-05); with the specification's drivers, which
+  signoff-08 times, they meet it. The integration notes, section Clocks,
+  give the delay that a top without drivers must add.
 - The ECO's router pass over the routed block, which runs only when a
   repair changes a net, did not converge on signoff-06 (2,656 and then
   2,597 markers, each pass 23 minutes on 12 threads, then DRT-1231), nor
