@@ -60,11 +60,13 @@ module occ_axi_read
   logic [1:0] beat_resp;
   logic [255:0] beat_data;
   logic tile_burst_done;
+  logic address_valid;
+  logic read_ready;
 
   // Arbitrate the AR slot
   // A burst loads only into an empty slot, so m_axi_arready never reaches the request handshakes.
   // Tiles win unless a vector burst has waited through STREAK_LIMIT tile grants.
-  assign issue_open = !m_axi_arvalid && (outstanding < OUTSTANDING_BITS'(OUTSTANDING_BURSTS));
+  assign issue_open = !address_valid && (outstanding < OUTSTANDING_BITS'(OUTSTANDING_BURSTS));
   assign grant_tile = tile_request_valid && !(vector_request_valid && tile_streak == STREAK_LIMIT);
   assign grant_vector = vector_request_valid && !grant_tile;
   assign tile_request_ready = issue_open && grant_tile;
@@ -87,15 +89,15 @@ module occ_axi_read
   // AR slot
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
       m_axi_arid <= ID_VECTOR;
       m_axi_arlen <= '0;
     end else if (burst_load) begin
-      m_axi_arvalid <= 1'b1;
+      address_valid <= 1'b1;
       m_axi_arid <= grant_tile ? ID_TILE : ID_VECTOR;
       m_axi_arlen <= grant_tile ? TILE_LENGTH : {4'd0, vector_request_length};
     end else if (m_axi_arready) begin
-      m_axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end
   end
 
@@ -124,11 +126,16 @@ module occ_axi_read
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axi_rready <= 1'b0;
+      read_ready <= 1'b0;
     end else begin
-      m_axi_rready <= !(beat_accept && !m_axi_rid[0]);
+      read_ready <= !(beat_accept && !m_axi_rid[0]);
     end
   end
+
+  // Hold both handshakes low while the synchronized reset is asserted
+  // The registers clear only at the first edge at which the reset acts, one cycle late for the ports.
+  assign m_axi_arvalid = address_valid && !reset;
+  assign m_axi_rready = read_ready && !reset;
 
   // Register the accepted beat
   // Every use of a beat works from this stage, so the R channel inputs only reach these flops and rready.

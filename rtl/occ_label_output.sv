@@ -59,6 +59,7 @@ module occ_label_output
   logic head_final_word;
   logic word_pop;
   logic entry_pop;
+  logic output_valid;
 
   // Take the row geometry at frame start
   assign width_minus_one = frame_config.width_blocks - 10'd1;
@@ -127,7 +128,7 @@ module occ_label_output
   assign head_entry = entry_data[read_pointer];
   assign head_valid = entry_count != 3'd0;
   assign head_final_word = high_half || !entry_two[read_pointer];
-  assign word_pop = head_valid && (!lbl_valid || lbl_ready);
+  assign word_pop = head_valid && (!output_valid || lbl_ready);
   assign entry_pop = word_pop && head_final_word;
 
   always_ff @(posedge clk) begin
@@ -159,16 +160,20 @@ module occ_label_output
   // almost-full count needs no change.
   always_ff @(posedge clk) begin
     if (reset) begin
-      lbl_valid <= 1'b0;
+      output_valid <= 1'b0;
       lbl_last <= 1'b0;
     end else if (word_pop) begin
-      lbl_valid <= 1'b1;
+      output_valid <= 1'b1;
       lbl_last <= entry_last[read_pointer] && head_final_word;
     end else if (lbl_ready) begin
-      lbl_valid <= 1'b0;
+      output_valid <= 1'b0;
       lbl_last <= 1'b0;
     end
   end
+
+  // Offer no word while the synchronized reset is asserted
+  // The register clears only at the first edge at which the reset acts, one cycle late for the port.
+  assign lbl_valid = output_valid && !reset;
 
   always_ff @(posedge clk) begin
     if (word_pop) begin
