@@ -28,7 +28,7 @@ Port                        Dir    Width   Function
 ``m_axi_rresp``             in     2       any value but OKAY sets ``STATUS.AXI_ERROR``
 ``m_axi_rlast``             in     1       not used; bursts are counted
 ``m_axi_rvalid``            in     1
-``m_axi_rready``            out    1       low only in the cycle after an accepted ID 0 beat
+``m_axi_rready``            out    1       low in the cycle after an accepted ID 0 beat, and in reset
 ``lbl_data``                out    32      16 labels, label x mod 16 in bits 2x+1 to 2x
 ``lbl_last``                out    1       last word of the frame
 ``lbl_valid``               out    1
@@ -77,12 +77,13 @@ a vector row has been issued, the rest of the row is waiting, so at most 16
 tile bursts are issued between two bursts of one row.
 
 Out of reset, ``m_axi_rready`` is high except in the cycle after an accepted
-ID 0 beat, when the beat's second row-buffer word is written. It falls at the
-third ``clk`` edge after ``rst_n`` falls, the first edge at which the
-synchronized reset acts, so a beat can still be accepted at that edge. That
-beat is dropped with the reset. ``m_axi_rready`` then stays low while the
-reset is asserted and in the first cycle after it. An error response does not stop
-the frame. The beat's data is used as returned and ``STATUS.AXI_ERROR`` is
+ID 0 beat, when the beat's second row-buffer word is written.
+``m_axi_rready`` and ``m_axi_arvalid`` are low in every cycle in which the
+synchronized core reset is asserted, so no beat or request is transferred
+from the third ``clk`` edge after ``rst_n`` falls until the reset ends. A
+request that was waiting in the AR channel is withdrawn. ``m_axi_rready``
+also stays low in the first cycle after the reset. An error response does
+not stop the frame. The beat's data is used as returned and ``STATUS.AXI_ERROR`` is
 set.
 
 Label stream
@@ -155,7 +156,9 @@ After a configuration reset
   A frame that was running goes on. ``STATUS.BUSY`` reads 1 until it ends,
   and a start written meanwhile is ignored and sets ``START_IGNORED``. The
   reset clears the status bits, and events up to its synchronized release,
-  the second ``cfg_clk`` edge after ``cfg_rst_n`` rises, set none. A running
+  the second ``cfg_clk`` edge after ``cfg_rst_n`` rises, set none, except an
+  error response accepted at the ``clk`` edge just before that edge, which
+  sets ``AXI_ERROR``. A running
   frame whose last label word is transferred before that edge reads
   ``BUSY`` 0 afterwards and sets no ``DONE``. One whose last word is
   transferred at that edge or later sets ``DONE`` and, if enabled again,
@@ -173,9 +176,11 @@ Around a core reset
   A frame whose last label word has been transferred sets ``DONE``, and
   every accepted error response sets ``AXI_ERROR``, also when the word or
   the response is transferred at the first or second ``clk`` edge after
-  ``rst_n`` falls. You read both bits after the reset. At the third edge
-  ``lbl_valid`` and ``m_axi_rready`` fall, and a word or beat transferred
-  at that edge sets neither bit.
+  ``rst_n`` falls. You read both bits after the reset. ``lbl_valid``,
+  ``m_axi_arvalid`` and ``m_axi_rready`` are low in every cycle in which
+  the synchronized core reset is asserted, so no word, request or beat is
+  transferred from the third edge on, and a last word that the reset kept
+  back sets no ``DONE``.
 
   A start accepted at the first ``clk`` edge after ``rst_n`` falls is
   abandoned with the frame, so ``BUSY`` reads 0 afterwards and no ``DONE``

@@ -292,10 +292,10 @@ and y+1 of the row task being classified while the fourth buffer fills. A
 change of level refills the ring. Each 256-bit vector beat carries two row
 buffer words. An accepted beat is first registered, so the first word is
 written in the cycle after acceptance and the second in the cycle after that
-from a 128-bit register. ``m_axi_rready`` is low only in the cycle after an
-accepted ID 0 beat, so no beat is accepted while the first word is written and
-the next beat's first word cannot collide with the second. This is the only
-reason ``m_axi_rready`` is ever low.
+from a 128-bit register. Outside the core reset, ``m_axi_rready`` is low only
+in the cycle after an accepted ID 0 beat, so no beat is accepted while the
+first word is written and the next beat's first word cannot collide with the
+second. This is the only reason it is ever low outside the core reset.
 
 Label map
 ~~~~~~~~~
@@ -432,7 +432,9 @@ bypassed. Datapath registers have no reset.
 
 Reset of ``clk`` alone
   A running frame is abandoned. The AXI4 read master and the label stream are
-  idle, and the chip resets the interconnect port that serves ``m_axi_*``
+  idle: ``m_axi_arvalid``, ``m_axi_rready`` and ``lbl_valid`` are their
+  registers gated with the synchronized core reset, so they are low in every
+  cycle in which it is asserted, and the chip resets the interconnect port that serves ``m_axi_*``
   with the same reset, so no read data is outstanding after it. The AXI4-Lite
   slave holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low
   while the synchronized core reset is asserted, as seen through a register
@@ -453,7 +455,10 @@ Reset of ``cfg_clk`` alone
   nothing while the reset is asserted. A running frame finishes on the
   configuration that the core copied at its start. Events up to the
   synchronized release, the second ``cfg_clk`` edge after ``cfg_rst_n``
-  rises, set no status bit. A frame whose last label word is transferred
+  rises, set no status bit, except an error response accepted at the ``clk``
+  edge just before that edge. Its flip of the error toggle comes two ``clk``
+  edges after the beat, once the toggle's reset has ended, so it sets
+  ``STATUS.AXI_ERROR``. A frame whose last label word is transferred
   before that edge reads ``STATUS.BUSY`` 0 afterwards and sets no
   ``STATUS.DONE``. One whose last word is transferred at that edge or later
   sets ``STATUS.DONE`` and, if enabled again, ``cfg_irq``.
