@@ -150,15 +150,13 @@ Open:
   opening). A single `make signoff` at `7b1d7e3` from an empty build has
   not been run; it is expected to repeat signoff-08, since no stage input
   differs, but that was not shown.
-- `m_axi_rready` and `lbl_valid` are registers that the synchronized core
-  reset clears at its first edge, the third `clk` edge after `rst_n`
-  falls, so a beat or a label word can still be transferred at that edge,
-  while the reset is asserted. The beat is dropped with the reset and the
-  word sets no `DONE`, as the interface says. For that one edge a port
-  accepts a transfer while the logic behind it is in reset, which the
-  requirements forbid. Gating both outputs with the synchronized reset, or
-  clearing them one edge earlier from a third synchronizer stage, would
-  close it; neither is done.
+- Commit `dfb6d13`, after release 1.1, holds `lbl_valid`, `m_axi_arvalid`
+  and `m_axi_rready` low in every cycle in which the synchronized core
+  reset is asserted, so that no port transfers a word, request or beat
+  while the logic behind it is in reset. Release 1.1 (`7b1d7e3`) lets one
+  be transferred at the third `clk` edge after `rst_n` falls. The change
+  has not yet been laid out or signed off, so every figure in this README
+  is still release 1.1's.
 - An error beat accepted at the second `clk` edge after `rst_n` falls
   sets `AXI_ERROR` by reading of the RTL, but no bench case makes one,
   because the bench's memory model clears its state at the first edge
