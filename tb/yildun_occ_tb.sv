@@ -111,7 +111,6 @@ module yildun_occ_tb
   bit cfg_edge_next = 0;
   logic [1:0] core_reset_n_sampled = 2'b00;
   int last_words_taken = 0;
-  int last_words_offered = 0;
   realtime last_word_time = 0;
   logic last_word_rst_n = 1'b0;
   int error_responses_taken = 0;
@@ -253,9 +252,26 @@ module yildun_occ_tb
       report_error("SCAN_OUT is not 0 in func mode");
     end
     core_reset_low_cycles = rst_n ? 0 : core_reset_low_cycles + 1;
-    if (core_reset_low_cycles > 5 && m_axi_arvalid) begin
-      report_error("ARVALID high during core reset");
+
+    // Check the port handshakes in the synchronized core reset
+    // rst_n is sampled before each edge, so that a change made at the edge cannot move the modeled reset
+    // ahead of the synchronizer. Any value but 0 fails, an unknown one included. The first two cycles are
+    // skipped because the synchronizer holds no sample of rst_n yet.
+    if (clk_cycle > 2 && !core_reset_n_sampled[1]) begin
+      if (lbl_valid === 1'b1 && lbl_ready === 1'b1) begin
+        report_error("label word transferred during the synchronized core reset");
+      end else if (lbl_valid !== 1'b0) begin
+        report_error($sformatf("LBL_VALID %b during the synchronized core reset", lbl_valid));
+      end
+      if (m_axi_arvalid !== 1'b0) begin
+        report_error($sformatf("ARVALID %b during the synchronized core reset", m_axi_arvalid));
+      end
+      if (m_axi_rready !== 1'b0) begin
+        report_error($sformatf("RREADY %b during the synchronized core reset", m_axi_rready));
+      end
     end
+    core_reset_n_sampled = {core_reset_n_sampled[0], $sampled(rst_n)};
+
     if (core_reset_low_cycles > 7 && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
       report_error("AXI4-Lite slave ready during core reset");
     end
@@ -285,18 +301,15 @@ module yildun_occ_tb
     cfg_edge_next = !cfg_clk;
   end
 
-  // Count the last label words that the core takes. Its two-flop synchronizer delays rst_n, so a word
-  // offered in the two clk edges after rst_n falls is still taken.
+  // Count the last label words transferred
+  // Every transfer counts whatever rst_n did before it, because the port must offer no word that the core
+  // then drops.
   always @(posedge clk) begin
     if (lbl_valid && lbl_ready && lbl_last) begin
-      last_words_offered++;
-      if (core_reset_n_sampled[1]) begin
-        last_words_taken++;
-        last_word_time = $realtime;
-        last_word_rst_n = rst_n;
-      end
+      last_words_taken++;
+      last_word_time = $realtime;
+      last_word_rst_n = rst_n;
     end
-    core_reset_n_sampled = {core_reset_n_sampled[0], rst_n};
   end
 
   // Count error responses, and drop rst_n in the cycle after one when asked to
@@ -832,6 +845,7 @@ module yildun_occ_tb
     reset_at_start_write();
     reset_at_last_label();
     reset_after_error_response();
+    reset_with_address_waiting();
     memory_latency = 160;
   endtask
 
@@ -927,33 +941,38 @@ module yildun_occ_tb
   endtask
 
   // Core reset against the last label word, rst_n falling from four clk cycles before to three after the edge
-  // at which the word is offered with ready, at both cfg_clk phases of that edge. The expectation comes from
-  // the label port: a last word that the core took gives DONE and one interrupt, and a frame that the reset
-  // kept from its last word gives neither. The sweep reaches three cases at each phase: a word kept back by
-  // the reset, a word taken with rst_n already low, and a word taken with rst_n falling in the next cycle.
+  // at which the word is offered with ready, at both cfg_clk phases of that edge. A last word transferred at
+  // the port gives DONE and one interrupt, and a frame that the reset kept from its last word gives neither.
+  // The sweep reaches four cases at each phase: a word kept back by the reset, a word taken with rst_n
+  // already low, a word taken with rst_n falling in the next cycle, and a word offered at the third edge
+  // after rst_n falls, which the port must not transfer.
   localparam int LAST_KEPT_BACK = 0;
   localparam int LAST_TAKEN_IN_RESET = 1;
   localparam int LAST_TAKEN_BEFORE_RESET = 2;
-  localparam int LAST_TAKEN_LATER_RESET = 3;
+  localparam int LAST_AT_THIRD_EDGE = 3;
+  localparam int LAST_TAKEN_LATER_RESET = 4;
 
   task automatic reset_at_last_label();
     logic [31:0] status;
     realtime fall_time;
+    realtime offer_time;
     bit offer_cfg_edge;
-    bit reached[2][4];
-    string case_name[4];
+    bit held_before_offer;
+    bit third_edge;
+    bit reached[2][5];
+    string case_name[5];
     string ordinal[4];
     string side;
     string fall_note;
     int rises_before;
     int words_before;
-    int offered_before;
     int taken;
     int rises;
     int kind;
     int cycles;
     case_name = '{"last word kept back by the reset", "last word taken with rst_n low",
-                  "last word taken, core reset in the cycle after it", "last word taken, core reset later"};
+                  "last word taken, core reset in the cycle after it",
+                  "last word offered at the third edge after rst_n falls", "last word taken, core reset later"};
     ordinal = '{"first", "second", "third", "fourth"};
     reached = '{default: '{default: 0}};
     label_hold_last = 1;
@@ -962,7 +981,6 @@ module yildun_occ_tb
         clear_status();
         rises_before = irq_rises;
         words_before = last_words_taken;
-        offered_before = last_words_offered;
         label_release_last = 0;
         start_frame(1);
 
@@ -982,6 +1000,7 @@ module yildun_occ_tb
         for (int cycle = 0; cycle <= 7; cycle++) begin
           #(period_ns * 0.3);
           if (cycle == 2) begin
+            held_before_offer = lbl_valid && lbl_last && !lbl_ready;
             label_release_last = 1;
           end
           if (cycle == 4 + offset) begin
@@ -991,6 +1010,7 @@ module yildun_occ_tb
           @(posedge clk);
           if (cycle == 3) begin
             offer_cfg_edge = cfg_edge_next;
+            offer_time = $realtime;
           end
         end
         clk_cycles(16);
@@ -1015,7 +1035,10 @@ module yildun_occ_tb
         end
 
         // Case as seen at the port
-        if (taken == 0) begin
+        third_edge = offer_time > fall_time + 2.0 * period_ns && offer_time < fall_time + 3.0 * period_ns;
+        if (third_edge && held_before_offer) begin
+          kind = LAST_AT_THIRD_EDGE;
+        end else if (taken == 0) begin
           kind = LAST_KEPT_BACK;
         end else if (!last_word_rst_n) begin
           kind = LAST_TAKEN_IN_RESET;
@@ -1025,15 +1048,21 @@ module yildun_occ_tb
           kind = LAST_TAKEN_LATER_RESET;
         end
         reached[offer_cfg_edge][kind] = 1;
+
+        // Expect the word at the third edge kept back, with no DONE and no interrupt
+        if (kind == LAST_AT_THIRD_EDGE && (taken != 0 || status[1] || rises != 0)) begin
+          report_error($sformatf("reset_core last label: %0d taken at the third edge, STATUS 0x%08h, %0d interrupts",
+                                 taken, status, rises));
+        end
         $display("NOTE reset_core last label: %s,", fall_note);
-        $display("NOTE   %s, %0d last words at the port, DONE %0d, %0d interrupts", case_name[kind],
-                 last_words_offered - offered_before, status[1], rises);
+        $display("NOTE   %s, %0d last words at the port, DONE %0d, %0d interrupts", case_name[kind], taken, status[1],
+                 rises);
       end
     end
     label_hold_last = 0;
     label_release_last = 0;
     for (int phase = 0; phase < 2; phase++) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         if (!reached[phase][k]) begin
           report_error($sformatf("reset_core last label: no case of %s at a clk edge %s a cfg_clk edge", case_name[k],
                                  edge_name[phase]));
@@ -1089,6 +1118,51 @@ module yildun_occ_tb
     if (!reached[0] || !reached[1]) begin
       report_error("reset_core error response: the beats do not reach both cfg_clk phases");
     end
+  endtask
+
+  // Core reset while an address waits for ARREADY. ARVALID must fall with the synchronized reset although
+  // the memory never took the address, and the frame is abandoned.
+  task automatic reset_with_address_waiting();
+    logic [31:0] status;
+    bit waiting;
+    int rises_before;
+    int cycles;
+    clear_status();
+    rises_before = irq_rises;
+    start_frame(1);
+    clk_cycles(20);
+
+    // Withhold ARREADY until an address waits
+    memory_ar_hold = 1;
+    cycles = 0;
+    while (!(m_axi_arvalid && !m_axi_arready) && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+
+    // Reset with the address still waiting
+    clk_cycles(2);
+    #(period_ns * 0.3);
+    waiting = m_axi_arvalid && !m_axi_arready;
+    if (!waiting) begin
+      report_error("reset_core address waiting: no address waited for ARREADY");
+    end
+    rst_n = 1'b0;
+    clk_cycles(16);
+    memory_ar_hold = 0;
+    label_armed = 0;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    clk_cycles(40);
+
+    // Frame abandoned without an interrupt
+    u_axil.read(REG_STATUS, status);
+    if ((status & (STATUS_BUSY | STATUS_DONE)) != 0 || irq_rises != rises_before) begin
+      report_error($sformatf("reset_core address waiting: STATUS 0x%08h and %0d interrupts after the reset", status,
+                             irq_rises - rises_before));
+    end
+    $display("NOTE reset_core address waiting: rst_n fell with an address waiting, STATUS 0x%08h after the reset",
+             status);
   endtask
 
   // Configuration reset alone while a frame runs
