@@ -22,17 +22,17 @@ yildun_occ,bench_tile_beats_in_label_waits,119
 yildun_occ,bench_tile_bursts_inside_vector_rows,43
 yildun_occ,bench_tile_fetches,3314
 yildun_occ,bench_vector_beats,1686
-yildun_occ,cell_area_um2,12323.1
+yildun_occ,cell_area_um2,12353.2
 yildun_occ,core_area_um2,43686.8
 yildun_occ,die_area_um2,46000.9
 yildun_occ,die_aspect_ratio,1.6
 yildun_occ,excepted_endpoints,8
 yildun_occ,exceptions,8
-yildun_occ,hold_slack_ns,0.005047
+yildun_occ,hold_slack_ns,0.003892
 yildun_occ,max_delays_ns,2.66667
 yildun_occ,period_ns,0.888889
-yildun_occ,power_mw,77.6166
-yildun_occ,setup_slack_ns,0.023625
-yildun_occ,synth_cells,66873
+yildun_occ,power_mw,78.0065
+yildun_occ,setup_slack_ns,0.020006
+yildun_occ,synth_cells,66901
 yildun_occ,timed_endpoints,69644
-yildun_occ,wire_length_um,738860
+yildun_occ,wire_length_um,745574
