@@ -74,6 +74,9 @@ grt-11      global route  1       -2.2         -2.2          +10.0        not re
 signoff-08  sign-off      1       +23.6        0             +5.0         0         0 (DR)       SIGNOFF PASS; status fix
 release-03  release       1       +23.6        0             +5.0         0         0 (deck)     --release on signoff-08
 handoff-05  read-back     1       not run      not run       not run      not run   not run      signoff-08's views, PASS; phase
+signoff-09  sign-off      1       +20.0        0             +3.9         0         0 (DR)       SIGNOFF PASS; reset gating
+release-04  release       1       +20.0        0             +3.9         0         0 (deck)     --release on signoff-09
+handoff-06  read-back     1       not run      not run       not run      not run   not run      signoff-09's views, PASS; phase
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.
