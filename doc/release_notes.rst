@@ -1,6 +1,59 @@
 Yildun-OCC release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``8ab16ed``, tagged ``v1.2``. It is signed off:
+
+==========================================================  ==================  ==========
+Run                                                         Verdict             Record
+==========================================================  ==================  ==========
+``make signoff`` in a fresh clone, empty build folder, in   SIGNOFF PASS, 28    signoff-09
+two commands (see the record)                               checks; own checks
+                                                            10 run, 0 failed
+``signoff run signoff/yildun_occ.toml --release``           SIGNOFF PASS, 29    release-04
+on the same build                                           checks
+Read-back of the views in a top                             PASS, all port      handoff-06
+                                                            groups in 0.1 ps
+==========================================================  ==================  ==========
+
+The block meets setup at SS by an estimated 20.0 ps and hold at FF by an
+estimated 3.9 ps in both modes, with 0 router markers, 0 DRC markers in the
+judged rules, no LVS short or open, an estimated 1.034% of static drop on
+VDD and an estimated 78.01 mW on the workload at TT. These slack, power
+and drop figures are estimates, because the SRAM macros have a typical
+view only, read at SS and FF with a 10% derate. The workload runs at 9.56
+cycles a block against 27.
+
+Changes from release 1.1:
+
+- ``lbl_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are low in every
+  cycle in which the synchronized core reset is asserted. In release 1.1
+  they fell only at the third ``clk`` edge after ``rst_n`` fell, so a
+  label word, a beat or a request could be transferred at that edge while
+  the logic behind the port was already in reset, and a last label word
+  transferred there set no ``DONE``. A request waiting in the AR channel
+  is now withdrawn when the synchronized core reset begins. The interface,
+  sections AXI4 read master and Around a core reset, gives the rules.
+- The interface and the specification state that an error response
+  accepted at the ``clk`` edge just before a configuration reset's
+  synchronized release sets ``AXI_ERROR``. The block did this in release
+  1.1 as well, where the documents said that no event up to the release
+  sets a status bit.
+- The layout moves: 75,290 cells instead of 74,809, port register skew of
+  ``clk`` 20.2 ps instead of 31.9 ps, clock slew 45.9 ps at TT instead of
+  41.4 ps, and the row buffers' clocks 75.6 ps after their registers at SS
+  instead of 31.3 ps. The worst output path at SS is now the reset gate
+  to ``m_axi_rready``, with an estimated 86.2 ps to spare.
+
+Known limitations:
+
+- The hold proof of the work list's room holds for one classifier lane.
+- With ideal drivers on the input pins, the scan inputs need 5.4 ps and
+  the AXI4-Lite inputs 1.3 ps of added delay for hold at FF (integration
+  notes, section Clocks).
+
 Release 1.1
 -----------
 
@@ -47,12 +100,6 @@ Changes from release 1.0:
 
 Known limitations:
 
-- ``m_axi_rready`` and ``lbl_valid`` fall at the third ``clk`` edge after
-  ``rst_n`` falls, the first edge at which the synchronized core reset
-  acts, so a beat or a label word can still be transferred at that edge.
-  The beat is dropped, and the word reaches the interpolator but sets no
-  ``DONE``. Reset the interconnect port that serves ``m_axi_*`` with
-  ``rst_n``, as the integration notes ask, so that it offers no beat then.
 - The hold proof of the work list's room holds for one classifier lane.
 
 Release 1.0
