@@ -6,8 +6,8 @@ pins on all four edges, its supply pins on M7 and nothing above M7. These notes 
 around each instance. Ports and registers are described in the Yildun-OCC
 interface document, and the function in the Yildun-OCC specification.
 
-Each figure below names its run. Those of signoff-08 and handoff-05 belong
-to the routed database of release 1.1 and are renewed from each new routed
+Each figure below names its run. Those of signoff-09 and handoff-06 belong
+to the routed database of release 1.2 and are renewed from each new routed
 database by the make targets in section Hand-off files. The SRAM macros
 have a typical view only (0.7 V, 25 C), which the constraints read at SS
 and FF with a 10% derate, so every slack, power and IR drop figure in these
@@ -47,12 +47,12 @@ Clocks
 ===========  =======  ===================  ======  ===================  ===========
 Pin          Edge     Offset (um)          Layer   Capacitance, SS      Frequency
 ===========  =======  ===================  ======  ===================  ===========
-``clk``      south    135.564              M5      6.6 fF               1.125 GHz
+``clk``      south    135.564              M5      6.5 fF               1.125 GHz
 ``cfg_clk``  south    135.708              M5      6.5 fF               562.5 MHz
 ===========  =======  ===================  ======  ===================  ===========
 
 The offsets are from the block's south-west corner and the capacitances
-from the Liberty views at SS, both of run signoff-08. ``cfg_clk`` must be the
+from the Liberty views at SS, both of run signoff-09. ``cfg_clk`` must be the
 chip's synchronous divide-by-two of ``clk``. Every path between the two
 clocks is an ordinary single-cycle path, and the port budgets count from
 each clock's mean arrival at the block's registers. Your clock tree must
@@ -63,10 +63,10 @@ clock's insertion delay:
 Corner  Clock        Mean register arrival from   Clock tree path of the       Run
                      the pin (ps)                 Liberty view, min to max
 ======  ===========  ===========================  ===========================  ==========
-SS      ``clk``      361.8                        255.1 to 434.3               handoff-05
-SS      ``cfg_clk``  375.9                        345.5 to 405.7               handoff-05
-FF      ``clk``      220.9                        150.8 to 278.1               handoff-05
-FF      ``cfg_clk``  226.8                        208.9 to 244.7               handoff-05
+SS      ``clk``      391.7                        264.4 to 471.8               handoff-06
+SS      ``cfg_clk``  402.6                        371.2 to 433.5               handoff-06
+FF      ``clk``      239.4                        157.7 to 303.8               handoff-06
+FF      ``cfg_clk``  242.8                        224.6 to 261.4               handoff-06
 ======  ===========  ===========================  ===========================  ==========
 
 The mean arrival is measured with an ideal edge at the pin
@@ -77,12 +77,12 @@ The specification's constraints drive every port with a BUFx2_ASAP7_75t_R
 cell, the clock pins included, and the sign-off run aligned the two clock
 edges at the inputs of those drivers. Each clock pin drives a BUFx12 pin
 buffer inside the block, so a driver adds about the same delay to both
-clocks. The specification's drivers add 37.0 ps to the mean register
-arrival of ``clk`` and 33.4 ps to that of ``cfg_clk`` at SS, and 15.2 and
-14.0 ps at FF. With those drivers the clock report of signoff-08 gives
-``clk`` registers a mean latency of 398.8 ps at SS and 236.1 ps at FF, and
-``cfg_clk`` reaches the registers where the domains meet 3.4 ps after
-``clk`` at SS and 3.5 ps after it at FF.
+clocks. The specification's drivers add 36.5 ps to the mean register
+arrival of ``clk`` and 33.3 ps to that of ``cfg_clk`` at SS, and 14.9 and
+14.0 ps at FF. With those drivers the clock report of signoff-09 gives
+``clk`` registers a mean latency of 428.2 ps at SS and 254.3 ps at FF, and
+``cfg_clk`` reaches the registers where the domains meet 0.4 ps after
+``clk`` at SS and 3.0 ps after it at FF.
 
 The phase between the clocks changes little with what drives the pins:
 
@@ -91,22 +91,22 @@ Corner  ``cfg_clk`` against ``clk``      ``cfg_clk`` against ``clk``      Worst 
         where the domains meet, BUFx2    there, ideal drivers and edges   to ``cfg_clk``, ideal
         drivers (ps)                     aligned at the pins (ps)         drivers (ps)
 ======  ===============================  ===============================  ======================
-SS      +3.7                             +7.3                             +32.0
-FF      +3.6                             +4.8                             +9.3
+SS      +0.4                             +3.5                             +38.4
+FF      +3.0                             +4.0                             +10.2
 ======  ===============================  ===============================  ======================
 
 These figures come from ``scripts/port_timing.tcl`` on the database of
-signoff-08 (run handoff-05), in the block's own constraints and in the
+signoff-09 (run handoff-06), in the block's own constraints and in the
 views' constraints, which leave out the drivers. It counts the registers on
 the paths between the domains (415 and 352), a few more than the clock
 report (411 and 349). Every path between the domains meets setup and hold
-at SS, TT and FF in both cases, with at least 8.5 ps of hold from ``clk``
+at SS, TT and FF in both cases, with at least 9.3 ps of hold from ``clk``
 to ``cfg_clk`` (at FF, with the drivers). You can therefore drive both
 pins with the specification's BUFx2 and align the edges at the drivers'
 inputs, which is the phase that was signed off, or align the edges at the
-pins and apply no offset. With ideal drivers the scan inputs need 1.8 ps
-and the AXI4-Lite inputs 0.9 ps more delay than the driver gives for hold
-at FF (run handoff-05).
+pins and apply no offset. With ideal drivers the scan inputs need 5.4 ps
+and the AXI4-Lite inputs 1.3 ps more delay than the driver gives for hold
+at FF (run handoff-06).
 
 Resets
 ------
@@ -123,8 +123,8 @@ by the test clock with the 800 ps budget of every other port.
 The Liberty views carry each reset's bound as a setup time against the
 synchronizer's clock pin with the edge at the pin, so a top that reads them
 times the resets as the block does. At SS the latest arrival from the
-clock edge is 747.8 ps for ``rst_n`` and 1,637.2 ps for ``cfg_rst_n``, both
-in the block's timing without drivers and from the views (run handoff-05).
+clock edge is 752.0 ps for ``rst_n`` and 1,666.3 ps for ``cfg_rst_n``, both
+in the block's timing without drivers and from the views (run handoff-06).
 
 Reset the interconnect port that serves ``m_axi_*`` with ``rst_n``, so that
 no read data is outstanding after a core reset.
@@ -137,23 +137,23 @@ its clock, counted from that clock's mean register arrival. The budget is
 the part of the period that your side of the path may take, with a minimum
 delay of 0 on both sides. The block meets the budgets with the estimated
 slack below, at the worst port of each group (OpenSTA on the database and
-SPEF of signoff-08 in func mode, ``scripts/port_timing.tcl`` in run
-handoff-05):
+SPEF of signoff-09 in func mode, ``scripts/port_timing.tcl`` in run
+handoff-06):
 
 ==================================  ======  ===========  ===========  ==============  =============
 Ports                               Edge    Clock        Budget (ps)  Setup slack,    Hold slack,
                                                                       SS (ps)         FF (ps)
 ==================================  ======  ===========  ===========  ==============  =============
-``m_axi_*`` inputs                  north   ``clk``      400          170.1           18.6
-``m_axi_*`` outputs                 north   ``clk``      400          193.9           47.9
-``lbl_ready``                       east    ``clk``      310          41.7            55.4
-``lbl_data``, ``lbl_last``,         east    ``clk``      310          272.4           86.4
+``m_axi_*`` inputs                  north   ``clk``      400          135.1           19.4
+``m_axi_*`` outputs                 north   ``clk``      400          86.2            40.8
+``lbl_ready``                       east    ``clk``      310          28.7            76.1
+``lbl_data``, ``lbl_last``,         east    ``clk``      310          127.2           99.8
 ``lbl_valid``
-``pix_in``                          west    ``clk``      440          180.4           12.6
-``pix_out``                         east    ``clk``      440          236.5           50.9
-``s_axil_*`` inputs                 south   ``cfg_clk``  800          249.1           11.1
-``s_axil_*`` outputs, ``cfg_irq``   south   ``cfg_clk``  800          586.1           49.8
-``scan_in`` (func mode)             south   ``clk``      444          125.7           8.5
+``pix_in``                          west    ``clk``      440          171.7           11.1
+``pix_out``                         east    ``clk``      440          200.8           55.8
+``s_axil_*`` inputs                 south   ``cfg_clk``  800          221.5           9.7
+``s_axil_*`` outputs, ``cfg_irq``   south   ``cfg_clk``  800          583.3           50.7
+``scan_in`` (func mode)             south   ``clk``      444          154.0           4.6
 ==================================  ======  ===========  ===========  ==============  =============
 
 ``scan_out`` is held at 0 in func mode, and its shift-mode budget is 800 ps
@@ -165,7 +165,7 @@ and its short paths, such as those of the AXI4-Lite handshake outputs
 ``s_axil_bvalid`` and ``s_axil_rvalid``) beside their long ones. Read in a
 top whose 5% derates leave out the instance, every port group of the views
 lay within -0.1 and 0.0 ps of the block's own timing without port drivers,
-at SS and FF (run handoff-05). You can time the ports from the views or
+at SS and FF (run handoff-06). You can time the ports from the views or
 flat from the netlist and SPEF.
 
 AXI4 read master
@@ -199,7 +199,7 @@ reset, so it also passes data while either reset is asserted. The top level
 counts these two cycles in its latency.
 
 Bit 0 is southernmost on both edges and the bits rise northward, in the
-order of the neighbouring blocks' pins. In run signoff-08 the pins of bit k
+order of the neighbouring blocks' pins. In run signoff-09 the pins of bit k
 sit at y = 6.156 + 0.144 k um on both edges, up to 47.484 um for bit 287.
 
 Pins
@@ -216,7 +216,7 @@ Ports                                               Edge    Layer  Pins
 ``pix_in``                                          west    M4     288
 ==================================================  ======  =====  =====
 
-The counts are those of run signoff-08. Signal pins are 0.024 um wide and
+The counts are those of run signoff-09. Signal pins are 0.024 um wide and
 0.192 um deep, at the die edge. The pin
 order file (section Hand-off files) lists every signal port with its edge,
 layer, offset along the edge and bus index, edge by edge from the south-west
@@ -236,13 +236,13 @@ reached in the plane of their layer from outside the block, since the
 obstruction covers the layers above and below them: leave M4 free in front
 of the east and west pins and M5 free in front of the north and south pins.
 In the read-back top, the router found an access point for all 1,105 pins
-of an R0 instance with 9.6 um of free space around it (run handoff-05).
+of an R0 instance with 9.6 um of free space around it (run handoff-06).
 
 The block's grid has M1 and M2 rails, M5 and M6 straps and M7 straps, and
 its supply pins are the vertical M7 straps: 25 VDD straps at x = 7.600 to
 266.800 um and 25 VSS straps at x = 5.456 to 264.656 um, 0.544 um wide,
 each net at a 10.8 um pitch, from y = 2.151 to 167.409 um (run
-signoff-08). The chip's M8 straps feed the block where they cross those M7
+signoff-09). The chip's M8 straps feed the block where they cross those M7
 straps.
 
 Run the chip's M8 straps horizontally over the block at a pitch of at most
@@ -258,12 +258,12 @@ and bumps. Fed at those crossings, the block drops by estimate:
 Rail    Static drop,         Limit       Run
         estimate
 ======  ===================  ==========  ==========
-VDD     1.035% (7.25 mV)     1.5%        signoff-08
-VSS     0.655% (4.59 mV)     1.5%        signoff-08
+VDD     1.034% (7.24 mV)     1.5%        signoff-09
+VSS     0.647% (4.53 mV)     1.5%        signoff-09
 ======  ===================  ==========  ==========
 
 The sign-off IR check runs on the routed database at the workload's power
-(an estimated 77.62 mW at the typical corner in run signoff-08), fed at the crossings listed
+(an estimated 78.01 mW at the typical corner in run signoff-09), fed at the crossings listed
 in ``signoff/power_sources.toml``. ``scripts/power_sources.tcl`` writes that
 file from the final database for a 21.6 um pitch at the offset with the
 largest drop found on the placed database (``make power-sources``).
@@ -272,7 +272,7 @@ The current enters at the crossings and spreads along the M7 and M5 straps
 to the cells between two rows of crossings of the same net, so the drop
 grows roughly with the square of the distance between those rows. A strip
 at the block's top or bottom edge is fed from one side only, and the drop
-of signoff-08 is largest there, at the label map's clock buffer on the north
+of signoff-09 is largest there, at the label map's clock buffer on the north
 edge (x = 125.1 um). On
 the placed database of run place-04, before the clock tree and routing,
 OpenROAD's ``analyze_power_grid`` gave these worst drops over eight offsets
@@ -298,8 +298,8 @@ one clock domain and at most 800 flops long, shifted at up to 250 MHz with
 ``scan_en`` and ``test_mode`` at 1 and one test clock on both clock ports.
 ``scan_out`` is 0 while ``scan_en`` is 0. ``test_mode`` bypasses the reset
 synchronizers, so the resets are driven directly from ``rst_n`` and
-``cfg_rst_n`` in test. Shift mode meets hold at every corner in run signoff-08
-(estimates +18.5 ps at SS, +12.2 ps at TT, +5.0 ps at FF), the resets included.
+``cfg_rst_n`` in test. Shift mode meets hold at every corner in run signoff-09
+(estimates +26.2 ps at SS, +13.1 ps at TT, +3.9 ps at FF), the resets included.
 
 Hand-off files
 --------------
