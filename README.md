@@ -6,32 +6,30 @@ a three-level pyramid of motion-vector records and two luma frames over a
 pixels wide) as none, covering, uncovering or ambiguous, refines the blocks
 along label boundaries on luma, and streams the finest labels to the
 interpolator. It is a flat hard macro in ASAP7 at 1.125 GHz with nine SRAM
-macros, at the specification's outline (46,000.9 um2, 1.6:1). Release 1.1
-is commit `7b1d7e3`, tagged `v1.1`, and is signed off: `make signoff`
-gave SIGNOFF PASS with every own check passing (run signoff-08), and
-`signoff run --release` on the same build gave SIGNOFF PASS with 29 checks
-(release-03). Its hand-off views read back in a top within -0.1 and 0.0
-ps of the block at every port group, and `cfg_clk` meets `clk` within 8
-ps at SS and FF, with the specification's pin drivers and without them
-(handoff-05). Against release 1.0 it mends the status events that were
-lost between the clock domains (an error response after a W1C of
-`AXI_ERROR`, and `DONE` or `AXI_ERROR` just before a core reset), gives
-each clock pin a BUFx12 pin buffer and `cfg_clk` an SLVT delay chain,
-writes late and early Liberty views fitted to the block's own timing, and
-mends clock leaves, wide nets and the last hold misses in the flow, so
-that the ECO changes no net.
+macros, at the specification's outline (46,000.9 um2, 1.6:1). Release 1.2
+is commit `8ab16ed`, tagged `v1.2`, and is signed off: `make signoff`
+gave SIGNOFF PASS with 28 checks and every own check passing (run
+signoff-09), and `signoff run --release` on the same build gave SIGNOFF
+PASS with 29 checks (release-04). Its hand-off views read back in a top
+within -0.1 and 0.0 ps of the block at every port group, and `cfg_clk`
+meets `clk` within 8 ps at SS and FF, with the specification's pin
+drivers and without them (handoff-06). Against release 1.1 it holds
+`lbl_valid`, `m_axi_arvalid` and `m_axi_rready` low in every cycle in
+which the synchronized core reset is asserted, so that no port transfers
+a word, request or beat while the logic behind it is in reset, and the
+bench checks this in every run.
 
-signoff-08 was built in a fresh clone with an empty build folder, on 15
-cores with 12 threads, in two commands: the stages up to the detailed
-route at commit `868c595`, whose ECO stage crashed, then `make signoff`
-at `7468e69`, which mends the ECO and changes no input of an earlier
-stage. No single `make signoff` at one commit has been run for release
-1.1. A build on another machine can differ in the detailed router's
-result (release 1.0 rebuilt with nine router iterations instead of seven
-and moved its figures by up to 0.6 ps of setup and 3 ps of port skew; see
-the release notes).
+signoff-09 was built in a fresh clone with an empty build folder, on 15
+cores with 12 threads, in two commands in one build folder: the stages
+from synthesis to the views at commit `dfb6d13`, then `make signoff` at
+`1ce6340`, which changes the bench and the documents and no input of a
+flow stage. No single `make signoff` at one commit has been run for
+release 1.2. A build on another machine can differ in the detailed
+router's result (release 1.0 rebuilt with nine router iterations instead
+of seven and moved its figures by up to 0.6 ps of setup and 3 ps of port
+skew; see the release notes).
 
-![Yildun-OCC release 1.1 as signed off (run signoff-08): macros, cell density, routing and pins by interface](runs/layout.png)
+![Yildun-OCC release 1.2 as signed off (run signoff-09): macros, cell density, routing and pins by interface](runs/layout.png)
 
 The documents are in `doc/`: the Yildun-OCC specification, the interface
 (ports and registers), the integration notes, the release notes, the
@@ -39,36 +37,36 @@ design review and the tile-tag models. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-Every figure below is from the sign-off run signoff-08 (release 1.1) or
+Every figure below is from the sign-off run signoff-09 (release 1.2) or
 from the project's own scripts on its final database, unless the row names
-another run. Release 1.0's figures are in its records (signoff-04,
-signoff-05) and the release notes. The slack, power and IR drop figures
+another run. Earlier releases' figures are in their records (signoff-05,
+signoff-08) and the release notes. The slack, power and IR drop figures
 marked as estimates rest on the SRAM macros' typical-only views (0.7 V,
 25 C), which the constraints read at SS and FF with a 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`bench_cycles_per_block`) | at most 27 cycles a block | 9.56 over 42,159 cycles, three frames back to back from cold caches | signoff-08's bench, `+test=workload` |
+| Sustained throughput (`bench_cycles_per_block`) | at most 27 cycles a block | 9.56 over 42,159 cycles, three frames back to back from cold caches | signoff-09's bench, `+test=workload` |
 | 120 Hz, 3,840-pixel stripe | 27 cycles a block | 9.56 | as above |
 | 120 Hz, 4,096-pixel stripe | 25.8 cycles a block | 9.56 | as above |
-| Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal, 0 errors over 34,980 cycles: 168 label words in three frames, `lbl_ready` low on 4,616 cycles, a word held on 603; the same run passes on the final netlist from four initial states | signoff-08's bench and gatesim, `+test=backpressure` |
-| Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | estimate: SS +23.6 ps, TT +181.3 ps, FF +253.6 ps | signoff-08 |
-| Stall path, single cycle with no exception | slack at least 0 | estimate: every stall path met, smallest slack in the report +17.1 ps (setup +56.3 ps at SS, hold +54.4 ps at FF out of the copies); no exception touches them | signoff-08's database and SPEF, `scripts/stall_path.tcl` |
-| Hold, func, 8 ps uncertainty | slack at least 0 | estimate: SS +18.5 ps, TT +12.2 ps, FF +5.0 ps | signoff-08 |
-| Scan shift at 250 MHz | slack at least 0 | estimate: setup +1,925.2 ps or more; hold SS +18.5 ps, TT +12.2 ps, FF +5.0 ps | signoff-08 |
-| Clock trees | clock slew 60 ps at TT; port registers within 44.4 ps of the mean arrival | clock slew 41.4 ps at TT; port register skew of `clk` 31.9 ps at SS, 30.6 ps at TT, 31.8 ps at FF; `clk` registers 398.8 ps mean latency at SS (236.1 ps at FF), skew 97.9 ps; macros' clock pins 308.3 to 411.8 ps at SS | signoff-08, `scripts/clock_report.tcl` |
-| AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two; `cfg_clk` within 8 ps of `clk` where the domains meet | generated clock in the constraints; `cfg_clk` 3.4 ps after `clk` at SS and 3.5 ps at FF with the specification's drivers, 7.1 and 4.7 ps with ideal drivers and edges at the pins | signoff-08's database, `scripts/clock_report.tcl`; handoff-05 |
-| Slew and capacitance | 320 ps, Liberty's capacitance limits | 0 pins over at SS, TT and FF; worst 290.6 ps at SS, 15.1 fF | signoff-08 |
-| Cells | about 49,000 planned, 98,000 ceiling | 74,809 placed, taps aside; 61,973 logic cells, buffers and ties aside; 66,873 after synthesis | signoff-08 |
-| SLVT share | at most 28% of cells | 6.23% of 74,809 standard cells | signoff-08's database, `scripts/design_figures.tcl` |
-| Outline | die at most 46,100 um2, aspect 1.595 to 1.605, 54% starting utilisation | die 271.296 x 169.560 um (46,000.9 um2), 1.60000:1; starting utilisation 54.09% (place-06), 57.3% after routing | signoff-08 |
-| Power | | estimate: 77.62 mW on the workload at TT | signoff-08 |
-| Static IR drop | 1.5% per rail (block's share of 3%) | estimate: VDD 1.035%, VSS 0.655%, fed at the M8 crossings | signoff-08 |
-| Routing layers | signals M2 to M7, M8 and M9 left to the chip | M2 to M7, 738,860 um, 880,997 vias; 0 router markers, 0 shorts, 0 opens; no antenna rules in the kit | signoff-08 |
-| DRC (kit deck) | no marker | 0 markers in 258 rules on 96 of 476 windows (48,569 in the 15 rules that stock blocks break too, not judged) | signoff-08 |
-| LVS (trace of the GDS) | every pin on its net | 0 shorts, 0 of 77,066 nets open | signoff-08 |
-| Coverage | 90% of lines and branches | 99.62% of lines, 99.34% of branches | signoff-08 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%; two survivors, each shown by proof to change no port (`make proof`) | signoff-08 |
+| Labels under `lbl_ready` low on a quarter of cycles | equal to the model, none lost or repeated | equal, 0 errors over 34,980 cycles: 168 label words in three frames, `lbl_ready` low on 4,616 cycles, a word held on 603; the same run passes on the final netlist from four initial states | signoff-09's bench and gatesim, `+test=backpressure` |
+| Setup, func, 1.125 GHz, 5% OCV, 25 ps uncertainty | slack at least 0 | estimate: SS +20.0 ps, TT +146.8 ps, FF +207.6 ps | signoff-09 |
+| Stall path, single cycle with no exception | slack at least 0 | estimate: every stall path met, smallest slack in the report +13.6 ps (setup +69.7 ps at SS, hold +49.6 ps at FF out of the copies); no exception touches them | signoff-09's database and SPEF, `scripts/stall_path.tcl` |
+| Hold, func, 8 ps uncertainty | slack at least 0 | estimate: SS +26.2 ps, TT +13.1 ps, FF +3.9 ps | signoff-09 |
+| Scan shift at 250 MHz | slack at least 0 | estimate: setup +1,869.6 ps or more; hold SS +26.2 ps, TT +13.1 ps, FF +3.9 ps | signoff-09 |
+| Clock trees | clock slew 60 ps at TT; port registers within 44.4 ps of the mean arrival | clock slew 45.9 ps at TT; port register skew of `clk` 20.2 ps at SS, 18.6 ps at TT, 17.6 ps at FF; `clk` registers 428.2 ps mean latency at SS (254.3 ps at FF), skew 107.0 ps; macros' clock pins 317.3 to 478.5 ps at SS | signoff-09, `scripts/clock_report.tcl` |
+| AXI4-Lite clock | 562.5 MHz, synchronous divide-by-two; `cfg_clk` within 8 ps of `clk` where the domains meet | generated clock in the constraints; `cfg_clk` 0.4 ps after `clk` at SS and 3.0 ps at FF with the specification's drivers, 3.4 and 4.0 ps with ideal drivers and edges at the pins | signoff-09's database, `scripts/clock_report.tcl`; handoff-06 |
+| Slew and capacitance | 320 ps, Liberty's capacitance limits | 0 pins over at SS, TT and FF; worst 292.1 ps at SS, 14.3 fF | signoff-09 |
+| Cells | about 49,000 planned, 98,000 ceiling | 75,290 placed, taps aside; 61,947 logic cells, buffers and ties aside; 66,901 after synthesis | signoff-09 |
+| SLVT share | at most 28% of cells | 6.44% of 75,290 standard cells | signoff-09's database, `scripts/design_figures.tcl` |
+| Outline | die at most 46,100 um2, aspect 1.595 to 1.605, 54% starting utilisation | die 271.296 x 169.560 um (46,000.9 um2), 1.60000:1; starting utilisation 54.09% (place-06), 57.35% after routing | signoff-09 |
+| Power | | estimate: 78.01 mW on the workload at TT | signoff-09 |
+| Static IR drop | 1.5% per rail (block's share of 3%) | estimate: VDD 1.034%, VSS 0.647%, fed at the M8 crossings | signoff-09 |
+| Routing layers | signals M2 to M7, M8 and M9 left to the chip | M2 to M7, 745,570 um, 882,427 vias; 0 router markers, 0 shorts, 0 opens; no antenna rules in the kit | signoff-09 |
+| DRC (kit deck) | no marker | 0 markers in 258 rules on 96 of 476 windows (49,310 in the 15 rules that stock blocks break too, not judged) | signoff-09 |
+| LVS (trace of the GDS) | every pin on its net | 0 shorts, 0 of 77,547 nets open | signoff-09 |
+| Coverage | 90% of lines and branches | 99.62% of lines, 99.34% of branches | signoff-09 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%; two survivors, each shown by proof to change no port (`make proof`) | signoff-09 |
 | CI time | about 20 minutes | 18m14s from an empty clone (function part 9m26s, flow part 18m14s, 11 minutes of it in global placement), beside a 14-thread rebuild | ci-01, `.ci/run` at commit `f3d769a`, 6 cores |
 
 ## Status
@@ -79,7 +77,9 @@ cross from `clk` to `cfg_clk` as two toggles that only the configuration
 reset resets, with the AXI read error pulse kept out of the core reset
 (commits `635fd81` and `868c595`), so that every error response sets
 `AXI_ERROR`, also after a W1C of it, and an event raised before the
-synchronized core reset begins reaches `STATUS`. The die outline is
+synchronized core reset begins reaches `STATUS`, and `lbl_valid`,
+`m_axi_arvalid` and `m_axi_rready` are gated with the synchronized core
+reset (commit `dfb6d13`). The die outline is
 derived from the frozen netlist (see the specification, section
 Floorplan).
 
@@ -95,7 +95,13 @@ Closed:
   `cfg_clk` phases; an error beat with `rst_n` falling in the next cycle,
   and a second error beat after a W1C of `AXI_ERROR`, must set it. These
   checks fail on release 1.0's RTL (7 errors in `reset_core`, 1 in
-  `axi_stress`). Coverage and mutants pass; the two surviving mutants
+  `axi_stress`). Every run fails when `lbl_valid`, `m_axi_arvalid` or
+  `m_axi_rready` is not 0, or a label word is transferred, in a cycle in
+  which the synchronized core reset is asserted, and the core reset run
+  counts every last word transferred at the port, offers one for the third
+  `clk` edge after `rst_n` falls at both phases, and resets the core with
+  an address waiting. On release 1.1's RTL the bench fails (38 errors in
+  `reset_core`, 1 in `passthrough`). Coverage and mutants pass; the two surviving mutants
   (the refiner's update credit, and the work list's `insert_ready` in the
   row schedule's insert count) are each shown to change no port by a
   SymbiYosys proof (`make proof`, outside CI), whose tasks that must fail
@@ -106,80 +112,75 @@ Closed:
   placement, clock trees, global routing, detailed routing to the router's
   own end, the ECO stages, fill, the final database, SPEF, GDS (KLayout)
   and late and early Liberty views and SDC for each corner and mode.
-- Sign-off of release 1.1: SIGNOFF PASS in signoff-08 (27 checks passed;
-  lock, frozen, antenna, rebuilt, levels, faults and record not
-  applicable), own checks 10 run, 0 failed, and SIGNOFF PASS with 29
-  checks in the release run on the same build (release-03), the lock and
-  record checks included, with an empty pending list; tagged `v1.1`.
-  Release 1.0 (commit `7c51cd4`, tagged `v1.0`) was signed off the same
-  way in signoff-05 and release-02.
+- Sign-off of release 1.2: SIGNOFF PASS in signoff-09 (28 checks passed;
+  frozen, antenna, rebuilt, levels, faults and record not applicable), own
+  checks 10 run, 0 failed, and SIGNOFF PASS with 29 checks in the release
+  run on the same build (release-04), the record check included, with an
+  empty pending list; tagged `v1.2`. Release 1.1 (commit `7b1d7e3`,
+  tagged `v1.1`) and release 1.0 (commit `7c51cd4`, tagged `v1.0`) were
+  signed off the same way in signoff-08 and release-03, and signoff-05 and
+  release-02.
 - Hand-off views from the signed-off database (`make views`, and `make
   signoff`): GDS, LEF abstract, netlists with and without supplies, SPEF,
   late and early Liberty at SS and FF, SDC for each mode and the pin order
-  file. In handoff-05 every pin of the abstract is reachable, nothing lies
+  file. In handoff-06 every pin of the abstract is reachable, nothing lies
   on M8 or M9, every port group of the views lies within -0.1 and 0.0 ps
   of the block's own timing, and both failure demonstrations fail.
 - Clock phase: each clock pin drives a BUFx12 pin buffer and `cfg_clk`
   passes an SLVT delay chain, so `cfg_clk` meets `clk` within 8 ps where
-  the domains meet at SS and FF, with the specification's drivers (+3.4
-  and +3.5 ps) and with ideal drivers and edges at the pins (+7.1 and +4.7
+  the domains meet at SS and FF, with the specification's drivers (+0.4
+  and +3.0 ps) and with ideal drivers and edges at the pins (+3.4 and +4.0
   ps). Release 1.0 was 19.0 ps early at FF.
 - The tree stage splits clock leaves whose loads lie far apart, and the
   global route stage splits wide nets whose slew its estimate misjudges
-  and halves each clock leaf estimated over 50 ps (signoff-08: 9 nets, 8
-  leaves; clock slew 41.4 ps at TT, worst slew 290.6 ps at SS).
+  and halves each clock leaf estimated over 50 ps (signoff-09: 10 nets,
+  31 leaves; clock slew 45.9 ps at TT, worst slew 292.1 ps at SS).
 - The ECO mends hold, setup, slew, the `cfg_clk` match and the port
   register skew by swapping cells to other threshold voltage flavors of
   the same footprint, the capturing register's and its clock buffer's
   included where no data cell can mend a hold miss, so that no net is
-  routed again: in signoff-08, 16 hold swaps, one clock buffer, three
-  clock flavor steps and no rerouted net.
+  routed again: in signoff-09, 51 hold swaps, one `cfg_clk` flavor step
+  and no rerouted net.
 - The stall path closes as an ordinary single-cycle path with no exception
   (`scripts/stall_path.tcl`).
 - Own checks, each seen to fail once on a bad input: scan shift through all
   32 chains, the four-state check after each reset, clock skew and latency,
   SLVT share and outline, the stall path and the pin order.
-  `scripts/own_checks.sh` ran all ten targets within signoff-08's `make
+  `scripts/own_checks.sh` ran all ten targets within signoff-09's `make
   signoff`: 10 run, 0 failed.
 - Murphi models of the tile-tag protocol (`make model`, outside CI).
 - The test command meets its aim of about 20 minutes: 18m14s from an empty
   clone with every step passing (ci-01).
 
 Open:
-- Release 1.1 was built in two commands in one build folder (see the
-  opening). A single `make signoff` at `7b1d7e3` from an empty build has
-  not been run; it is expected to repeat signoff-08, since no stage input
+- Release 1.2 was built in two commands in one build folder (see the
+  opening). A single `make signoff` at `8ab16ed` from an empty build has
+  not been run; it is expected to repeat signoff-09, since no stage input
   differs, but that was not shown.
-- Commit `dfb6d13`, after release 1.1, holds `lbl_valid`, `m_axi_arvalid`
-  and `m_axi_rready` low in every cycle in which the synchronized core
-  reset is asserted, so that no port transfers a word, request or beat
-  while the logic behind it is in reset. Release 1.1 (`7b1d7e3`) lets one
-  be transferred at the third `clk` edge after `rst_n` falls. The change
-  has not yet been laid out or signed off, so every figure in this README
-  is still release 1.1's.
 - An error beat accepted at the second `clk` edge after `rst_n` falls
   sets `AXI_ERROR` by reading of the RTL, but no bench case makes one,
   because the bench's memory model clears its state at the first edge
   with `rst_n` low. No bench case puts a W1C of `DONE` or `AXI_ERROR` in
   the same `cfg_clk` cycle as its event, so "the event wins" is untested.
 - With ideal drivers on the input pins, instead of the specification's
-  BUFx2, the scan inputs miss hold at FF by 1.8 ps and the AXI4-Lite
-  inputs by 0.9 ps (handoff-05); with the specification's drivers, which
-  signoff-08 times, they meet it. The integration notes, section Clocks,
+  BUFx2, the scan inputs miss hold at FF by 5.4 ps and the AXI4-Lite
+  inputs by 1.3 ps (handoff-06); with the specification's drivers, which
+  signoff-09 times, they meet it. The integration notes, section Clocks,
   give the delay that a top without drivers must add.
 - The ECO's router pass over the routed block, which runs only when a
   repair changes a net, did not converge on signoff-06 (2,656 and then
   2,597 markers, each pass 23 minutes on 12 threads, then DRT-1231), nor
   on grt-11's database for one hold buffer, so any ECO that needs new
-  wires is still out of reach. signoff-08 needed none.
+  wires is still out of reach. signoff-09 needed none.
 - The flow's shift-mode session cannot time registers behind clock gates,
   whose enables `scan_en` holds open (OpenSTA passes no edge through an ICG
   with SE at 1); func mode times their scan inputs with the same figures.
 - The ECO's `repair_design` estimates with wire load models (EST-0027);
   the stage's last report on the extracted wires is what judges slew.
-- The macros' clocks: the row buffers arrive up to 31.3 ps after their
-  registers at SS (signoff-08), because no earlier tree net lies within
-  reach of their pins.
+- The macros' clocks: the row buffers arrive up to 75.6 ps after their
+  registers at SS (signoff-09; 31.3 ps in signoff-08), because no earlier
+  tree net lies within reach of their pins. Every path through them meets
+  setup and hold.
 - The sign-off command lists both surviving mutants; the proofs that they
   change no port run outside CI and the sign-off command.
 - The cell count is over the planned 49,000; the plan's estimates were
