@@ -91,7 +91,8 @@ Label stream
 
 A word is transferred in a cycle where ``lbl_valid`` and ``lbl_ready`` are
 both high. While ``lbl_valid`` is high and ``lbl_ready`` is low, ``lbl_data``
-and ``lbl_last`` hold. A frame of H0 rows gives H0 x ceil(W0 / 16) words in
+and ``lbl_last`` hold, and only a core reset withdraws the word (section
+Around a core reset). A frame of H0 rows gives H0 x ceil(W0 / 16) words in
 raster order, and no word is lost or repeated however ``lbl_ready`` behaves.
 
 Registers
