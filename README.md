@@ -162,6 +162,13 @@ Open:
   because the bench's memory model clears its state at the first edge
   with `rst_n` low. No bench case puts a W1C of `DONE` or `AXI_ERROR` in
   the same `cfg_clk` cycle as its event, so "the event wins" is untested.
+- The bench models the synchronized core reset from `rst_n` as sampled
+  before each `clk` edge. Where a run changes `rst_n` exactly at an edge
+  (once in `passthrough`), the modeled reset starts a cycle after the
+  block's, so the first cycle of that reset is not checked for the three
+  handshakes; the run's other core reset and every `reset_core` case are
+  checked from their first cycle. The check fails on an unknown value,
+  but the bench runs on two-state Verilator, so that branch has not run.
 - With ideal drivers on the input pins, instead of the specification's
   BUFx2, the scan inputs miss hold at FF by 5.4 ps and the AXI4-Lite
   inputs by 1.3 ps (handoff-06); with the specification's drivers, which
