@@ -77,6 +77,7 @@ handoff-05  read-back     1       not run      not run       not run      not ru
 signoff-09  sign-off      1       +20.0        0             +3.9         0         0 (DR)       SIGNOFF PASS; reset gating
 release-04  release       1       +20.0        0             +3.9         0         0 (deck)     --release on signoff-09
 handoff-06  read-back     1       not run      not run       not run      not run   not run      signoff-09's views, PASS; phase
+ci-02       CI            1       not run      not run       not run      not run   not run      test command, 16m3s
 ==========  ============  ======  ===========  ============  ===========  ========  ===========  ======================
 
 Each run that decided something has a record of its own in this folder, named after the run.

@@ -67,7 +67,7 @@ marked as estimates rest on the SRAM macros' typical-only views (0.7 V,
 | LVS (trace of the GDS) | every pin on its net | 0 shorts, 0 of 77,547 nets open | signoff-09 |
 | Coverage | 90% of lines and branches | 99.62% of lines, 99.34% of branches | signoff-09 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100%; two survivors, each shown by proof to change no port (`make proof`) | signoff-09 |
-| CI time | about 20 minutes | 18m14s from an empty clone (function part 9m26s, flow part 18m14s, 11 minutes of it in global placement), beside a 14-thread rebuild | ci-01, `.ci/run` at commit `f3d769a`, 6 cores |
+| CI time | about 20 minutes | 16m3s from an empty clone (function part 8m59s, flow part 16m3s, about 8 minutes of it in global placement) | ci-02, `.ci/run` at commit `9cd722d`, 6 cores |
 
 ## Status
 
@@ -149,8 +149,8 @@ Closed:
   `scripts/own_checks.sh` ran all ten targets within signoff-09's `make
   signoff`: 10 run, 0 failed.
 - Murphi models of the tile-tag protocol (`make model`, outside CI).
-- The test command meets its aim of about 20 minutes: 18m14s from an empty
-  clone with every step passing (ci-01).
+- The test command meets its aim of about 20 minutes: 16m3s from an empty
+  clone with every step passing (ci-02).
 
 Open:
 - Release 1.2 was built in two commands in one build folder (see the
